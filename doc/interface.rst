@@ -178,7 +178,7 @@ Counters and histogram
      - 48
      - 1 for every valid symbol with a disparity error, decoded mode, aligned
 
-A counter that would pass 2^48 - 1 stays there and sets its saturation flag, which clears only with the counter. Counters and the histogram are read through their snapshot copies only.
+A counter that would pass 2^48 - 1 stays there and sets its saturation flag, which clears only with the counter. Counters and the histogram are read through their snapshot copies only. ``LANE_CLEAR.preset`` loads all five counters with the 48-bit ``PRESET`` value, so that carries and saturation can be checked without waiting for them.
 
 An errored symbol is a checked symbol with bit errors, or, in decoded mode while aligned, a valid symbol with a code or disparity error. A burst starts at an errored symbol outside a burst and ends when ``BURST_GAP`` consecutive valid symbols without error follow its last errored symbol. Its length is the number of valid symbols from its first to its last errored symbol. At the end of a burst, bin ``k`` of the histogram is incremented, where ``k`` is the floor of log2 of the length, at most 15. Bins are 32 bits and saturate at FFFF_FFFFh.
 
@@ -528,6 +528,11 @@ Lane registers
      - RW
      - 00BC_017Ch
      - 9:0 ``raw``, 23:16 ``k``
+   * - 018h, 01Ch
+     - ``PRESET_LO``, ``PRESET_HI``
+     - RW
+     - 0
+     - counter preset bits 31:0, and 47:32 in 15:0
    * - 020h, 024h, 028h
      - ``PATTERN0`` to ``PATTERN2``
      - RW
@@ -542,7 +547,7 @@ Lane registers
      - ``LANE_CLEAR``
      - W
      -
-     - 0 ``counters``, 1 ``histogram``, 2 ``restart_align``, 3 ``restart_hunt``
+     - 0 ``counters``, 1 ``histogram``, 2 ``restart_align``, 3 ``restart_hunt``, 4 ``preset``: load every counter with ``PRESET`` and clear its saturation flag
    * - 040h
      - ``LANE_STATUS``
      - RO
