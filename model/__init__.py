@@ -1,0 +1,5 @@
+from .hub import Hub
+from .lane import Lane
+from .top import Top
+
+__all__ = ["Hub", "Lane", "Top"]
