@@ -1,0 +1,28 @@
+create_clock -name scan_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# shift mode, so every scan flop takes its scan input and every clock gate is open
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] boundary.sdc]
+
+source /opt/signoff/sdc.tcl
+set scan [at_mean_arrival scan_clk]
+
+# scan
+set_input_delay {*}$scan -max 5400 [get_ports {scan_in*}]
+set_input_delay {*}$scan -min 0 [get_ports {scan_in*}]
+set_output_delay {*}$scan -max 5400 [get_ports {scan_out*}]
+set_output_delay {*}$scan -min 0 [get_ports {scan_out*}]
+
+# functional ports
+set functional_inputs [get_ports {core_reset reg_req reg_write reg_addr* reg_wdata*
+                                  lane*_field* lane*_marker lane*_realign
+                                  bank*_rdata* timebase* trigger_in readout_ready}]
+set functional_outputs [get_ports {reg_rdata* reg_ack bank*_wake bank*_req bank*_write bank*_addr* bank*_wdata*
+                                   readout_data* readout_valid readout_last}]
+set_input_delay {*}$scan -max 5400 $functional_inputs
+set_input_delay {*}$scan -min 0 $functional_inputs
+set_output_delay {*}$scan -max 5400 $functional_outputs
+set_output_delay {*}$scan -min 0 $functional_outputs

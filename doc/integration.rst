@@ -1,0 +1,421 @@
+Integration notes
+=================
+
+Tatting-BERT is integrated as three hardened levels. The lane partition ``bert_lane`` is placed four times, the hub partition ``bert_hub`` once, and the top ``bert_top`` instantiates the five partitions and owns the pins of the block. Behaviour at the ports is specified in the interface chapter.
+
+Hand-off views
+--------------
+
+Each level is built in ``build/LEVEL/``, where ``LEVEL`` is ``bert_lane``, ``bert_hub`` or ``bert_top``. The sign-off configurations ``signoff/LEVEL.toml`` read the first three files of the table by these names, and the top's configuration reads the partitions' abstract, GDS and timing views as hardened macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``1_synth.v``
+     - synthesized netlist, before scan insertion
+   * - ``6_final.odb``
+     - routed and filled database
+   * - ``6_final.gds``
+     - layout
+   * - ``LEVEL.v``
+     - final netlist, with scan
+   * - ``LEVEL.spef``
+     - extracted parasitics
+   * - ``LEVEL.lef``
+     - abstract (partitions)
+   * - ``LEVEL.gds``
+     - exact copy of ``6_final.gds`` (partitions)
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing views at the slow, typical and fast corners (partitions)
+
+The constraints are handed over as they stand in ``constraints/``, one file per level and mode (``LEVEL.func.sdc`` and ``LEVEL.shift.sdc``).
+
+The top's sign-off accepts a partition only when the partition's own run has passed on the same GDS, so ``LEVEL.gds`` must be a byte copy of the ``6_final.gds`` that the partition's run judged. Each timing view is written in a session that has only its own corner loaded, because with several corners loaded the fast view gets the slow clock-to-output delays and hides hold misses at the top. The views are written from the functional SDC read with the Tcl variable ``abstract_views`` set to 1. That leaves out the driving cell of the clock port, which ``write_timing_model`` would otherwise add to every arc of the view (about 25 ps).
+
+Constraints
+-----------
+
+Every SDC is in ps and fF, the units of the ASAP7 libraries. It defines the mode's clocks and their uncertainty, sets the mode by case analysis, sources ``boundary.sdc`` from its own folder for derates, drivers and loads, and then sets the port budgets against the mean clock arrival at the registers. The SDC must be read in place, because it finds ``boundary.sdc`` beside itself.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - source ports
+     - period
+   * - func
+     - ``core_clk``
+     - ``core_clk``
+     - 888.889 ps
+   * - func
+     - ``axi_clk`` (top only)
+     - ``axi_clk``
+     - 1777.778 ps
+   * - shift
+     - ``scan_clk``
+     - ``core_clk``, and ``axi_clk`` at the top
+     - 10,000 ps
+
+``core_clk`` and ``axi_clk`` have aligned rising edges at the block boundary and are timed together as one synchronous pair, with no exception between them. Every clock has an uncertainty of 27 ps for setup and 8 ps for hold. Cells and nets are derated by 5% early and late. The SRAM masters (``fakeram_256x64`` and ``fakeram_256x128``) have a typical view only and are derated by 10% early and late, so every figure on an SRAM path is an estimate.
+
+.. list-table:: Case analysis
+   :header-rows: 1
+
+   * - port
+     - func
+     - shift
+   * - ``scan_en``
+     - 0
+     - 1
+   * - ``test_mode`` (top)
+     - 0
+     - 1
+   * - ``core_rst_n``, ``axi_rst_n`` (top)
+     - free
+     - 1, held inactive by the tester
+
+Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output carries 10 fF. ``core_rst_n`` and ``axi_rst_n`` enter at the asynchronous clear of their two-stage reset synchronizers, and ``timebase_sync`` enters a two-stage synchronizer. Each of these inputs has ``set_max_delay -ignore_clock_latency 400`` to its first stage and no hold or removal check. The bound keeps the wire short, and the synchronizer takes care of the timing. The reset bypass of ``test_mode`` is not timed, because the shift mode holds both resets and there is no capture mode.
+
+The port budgets count from the mean clock arrival at the level's registers. ``at_mean_arrival`` from the sign-off procedures gives ``-clock`` alone before the clock tree is built, and adds the register nearest the mean as ``-reference_pin`` once ``clock_tree_built`` is set. The flow therefore reads the SDC again after clock tree synthesis, with ``clock_tree_built`` set to 1, before it repairs timing.
+
+Clock insertion target
+----------------------
+
+Every partition meets one insertion delay of 350 ps at the slow corner, measured from its clock pin to the mean arrival at its port registers, within 10 ps. The top delivers ``core_clk`` to the five partition clock pins within 5 ps of each other and balances its own registers to the pins' arrival plus 350 ps. The ``axi_clk`` tree is built to the ``core_clk`` arrival at the crossing registers. Port registers of all levels then have the same arrival in flat timing, and the budgets below add up.
+
+The target is set by the hub, whose clock pin is at the middle of its 195 um north edge and whose deepest registers sit in the south delay lines and the south bank ports. Its estimate uses stage delays timed at the slow corner with RVT cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - hub
+     - lane
+   * - trunk (``BUFx12f_ASAP7_75t_R`` on M5, 190 um in the hub, 100 um in the lane)
+     - 126 ps
+     - 60 ps
+   * - high-level gate (``ICGx1_ASAP7_75t_R`` into one buffer)
+     - 43 ps
+     - 43 ps
+   * - two levels of cluster buffers
+     - 90 ps
+     - 90 ps
+   * - leaf gate from synthesis and its buffer
+     - 90 ps
+     - 90 ps
+   * - total
+     - 349 ps
+     - 283 ps
+
+The lane reaches the target with delay buffers in its trunk. Lowering the target would need a shorter hub trunk, which the clock pin's place does not allow. Each partition's run reports its measured insertion delay, and the flat timing run checks the arrivals against each other.
+
+Port budgets
+------------
+
+Method
+~~~~~~
+
+Every path between two levels starts and ends at a register and is split into four parts that together fill the period less the setup uncertainty, 861.9 ps:
+
+* the driving level's share, from the mean clock arrival to its output pin,
+* the top-level wire, with its repeaters,
+* a skew reserve of 30 ps, which covers the 10 ps tolerance of each partition's insertion delay and the 5 ps tolerance of the top's pin arrivals on both ends,
+* the receiving level's share, from its input pin to the register, setup included.
+
+A partition's output delay is the sum of the three parts outside it (wire, skew reserve and receiving share), and its input delay the sum of the driving share, the wire and the skew reserve. A path that starts at a top port uses the top's port budget in place of the driving share. Every ``-min`` delay is zero, so each level repairs hold as if the data changed at the mean clock arrival itself.
+
+Top-level wires
+~~~~~~~~~~~~~~~
+
+The wire estimates use the first outline of the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - x (um)
+     - y (um)
+   * - ``u_lane0``
+     - R0
+     - 6 to 102
+     - 106.5 to 201
+   * - ``u_lane1``
+     - MY
+     - 148 to 244
+     - 106.5 to 201
+   * - ``u_lane2``
+     - MX
+     - 6 to 102
+     - 6 to 100.5
+   * - ``u_lane3``
+     - R180
+     - 148 to 244
+     - 6 to 100.5
+   * - ``u_hub``
+     - R0
+     - 108 to 142
+     - 6 to 201
+   * - east strip
+     -
+     - 250 to 270
+     - 0 to 207
+
+A top-level route costs 50 ps for the buffers at its two ends and 0.9 ps per um of length. The per-um figure comes from a chain of ``BUFx4_ASAP7_75t_R`` repeaters 100 um apart, timed at the slow corner with the platform's M4 resistance and capacitance (20 ohm and 0.19 fF per um) and the 5% derate, which gave 0.93 ps per um. ``BUFx12f_ASAP7_75t_R`` repeaters gave 0.43 ps per um, so the figure holds for any mid-size repeater. These estimates are replaced by the wire delays of the first top-level placement.
+
+The top's registers that drive or receive partition ports (register bus, snapshot, trigger and readout buffer) stand in the middle third of the east strip. No route between them and a partition pin is then longer than about 300 um. The AXI4-Lite side of the register port stays at the strip's north end.
+
+.. list-table:: Paths between levels (worst instance)
+   :header-rows: 1
+
+   * - path
+     - route
+     - length
+     - wire estimate
+     - driving share
+     - receiving share
+     - wire allowed
+   * - PHY port to lane input register
+     - west edge along the north margin to the PHY pins of ``u_lane1``
+     - 250 um
+     - 275 ps
+     - 320 ps (top budget)
+     - 202 ps
+     - 310 ps
+   * - ``lane_trigger`` to top ``trig_out`` register
+     - north edge of ``u_lane0`` to the strip
+     - 260 um
+     - 284 ps
+     - 252 ps
+     - 120 ps
+     - 460 ps
+   * - top register bus and snapshot to partition
+     - strip to the register pins of ``u_lane2``
+     - 300 um
+     - 320 ps
+     - 150 ps
+     - 252 ps
+     - 430 ps
+   * - partition register response to top
+     - register pins of ``u_lane2`` to the strip
+     - 300 um
+     - 320 ps
+     - 252 ps
+     - 150 ps
+     - 430 ps
+   * - top reset pipeline to partition
+     - central channel crossing to the register pins of ``u_lane0``
+     - 205 um
+     - 235 ps
+     - 150 ps
+     - 402 ps
+     - 280 ps
+   * - hub bank request to lane, lane read data and lane field to hub
+     - across the 6 um channel, and around the hub's corner for the field
+     - 50 um
+     - 95 ps
+     - 352 ps
+     - 352 ps
+     - 128 ps
+   * - timebase, trigger and readout ready to hub, hub readout to top
+     - strip to the hub's north edge along the margin, and to its east edge through the channel between lanes 1 and 3
+     - 175 um
+     - 208 ps
+     - 150 ps (top), 252 ps (hub)
+     - 252 ps (hub), 150 ps (top)
+     - 430 ps
+   * - top scan port to partition chain, in the functional mode
+     - south edge to the scan pins of ``u_lane0``, over ``u_lane2`` on M7
+     - 115 um
+     - 154 ps
+     - 100 ps (top budget)
+     - 352 ps
+     - 380 ps
+
+The partitions' share of ``core_reset`` is 150 ps larger than that of the register bus, because they use the reset without registering it, in the enables of their clock gates and deep in the next-state logic of their registers. The top's last reset register drives the five partitions and its own logic, so it stands at the crossing of the channels next to the hub, no more than about 205 um from any reset pin. The lane's PHY share is the smallest, because ``phy_symbol`` and ``phy_valid`` go only to the input register.
+
+Budgets of the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These are the budgets of ``signoff/bert_lane.toml`` and ``signoff/bert_hub.toml`` and of the partitions' SDC, against the mean arrival at the partition's own port registers. The minimum delay is zero on every port.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - level
+     - ports
+     - direction
+     - maximum delay
+   * - lane
+     - ``phy_symbol``, ``phy_valid``
+     - in
+     - 660 ps
+   * - lane, hub
+     - ``core_reset``
+     - in
+     - 460 ps
+   * - lane, hub
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, and ``snapshot`` in the lane
+     - in
+     - 610 ps
+   * - lane, hub
+     - ``reg_rdata``, ``reg_ack``
+     - out
+     - 610 ps
+   * - lane
+     - ``lane_trigger``
+     - out
+     - 610 ps
+   * - lane
+     - ``bank_wake``, ``bank_req``, ``bank_write``, ``bank_addr``, ``bank_wdata``
+     - in
+     - 510 ps
+   * - lane
+     - ``bank_rdata``, ``lane_field``, ``lane_field_valid``, ``lane_marker``, ``lane_realign``
+     - out
+     - 510 ps
+   * - hub
+     - ``laneN_field``, ``laneN_field_valid``, ``laneN_marker``, ``laneN_realign``, ``bankN_rdata``
+     - in
+     - 510 ps
+   * - hub
+     - ``bankN_wake``, ``bankN_req``, ``bankN_write``, ``bankN_addr``, ``bankN_wdata``
+     - out
+     - 510 ps
+   * - hub
+     - ``timebase``, ``trigger_in``, ``readout_ready``
+     - in
+     - 610 ps
+   * - hub
+     - ``readout_data``, ``readout_valid``, ``readout_last``
+     - out
+     - 610 ps
+   * - lane, hub
+     - ``scan_in``
+     - in
+     - 510 ps
+   * - lane, hub
+     - ``scan_out``
+     - out
+     - 510 ps
+
+The scan ports carry no data in the functional mode. They keep a budget there so that every endpoint stays constrained without an exception, since the scan flop's scan input is timed whatever its enable.
+
+In the shift mode every port of a partition has 5,400 ps each way against ``scan_clk``. Two such budgets leave 4,573 ps to each partition and 827 ps to the wire and skew reserve between two levels, out of the 9,973 ps of the shift period.
+
+Budgets of the top
+~~~~~~~~~~~~~~~~~~
+
+The functional budgets of the top are those of the specification. The top's scan ports and, in the shift mode, all of its ports are set here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func
+     - shift
+   * - ``phy_laneN_symbol``, ``phy_laneN_valid``
+     - ``core_clk``
+     - 320 ps in
+     - 2,000 ps
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``
+     - ``core_clk``
+     - 440 ps each way
+     - 2,000 ps
+   * - ``trig_in``, ``trig_out``
+     - ``core_clk``
+     - 480 ps each way
+     - 2,000 ps
+   * - ``s_axil_*``
+     - ``axi_clk``
+     - 800 ps each way
+     - 2,000 ps
+   * - ``scan_in``, ``scan_out``
+     - ``core_clk``, ``scan_clk`` in shift
+     - 100 ps each way
+     - 2,000 ps
+   * - ``core_rst_n``, ``axi_rst_n``, ``timebase_sync``
+     - none
+     - 400 ps bound to the synchronizer
+     - ``timebase_sync`` bounded, resets held
+
+Pin orders
+----------
+
+Pins are listed along each edge in the partition's own orientation (R0), from west to east on horizontal edges and from south to north on vertical edges, with buses least significant bit first. The mirrored lanes reverse the order in die coordinates. The pins of a row are spread evenly over the tracks of its span.
+
+Lane partition
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge and span
+     - pins in order
+   * - north, west quarter of the logic
+     - ``phy_symbol[9:0]``, ``phy_valid``
+   * - north, from 0.3 of the logic width to the SRAM columns
+     - ``core_reset``, ``snapshot``, ``reg_req``, ``reg_write``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``, ``reg_rdata[31:0]``, ``reg_ack``
+   * - north, above the SRAM columns
+     - ``lane_trigger``, ``lane_realign``, ``lane_marker``, ``lane_field_valid``, ``lane_field[15:0]``
+   * - east (facing the hub), south half
+     - ``bank_wdata[63:0]``
+   * - east, middle
+     - ``core_clk``
+   * - east, north half below the logic band
+     - ``bank_addr[9:0]``, ``bank_req``, ``bank_write``, ``bank_wake``, ``bank_rdata[63:0]``
+   * - south, under the logic
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+
+The register bus and the events face the north margin of lanes 0 and 1 and the south margin of lanes 2 and 3, where they run to the east strip. The lane field leaves at the corner next to the hub.
+
+Hub partition
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge and span
+     - pins in order
+   * - north, west half
+     - ``core_reset``, ``reg_req``, ``reg_write``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``, ``reg_rdata[31:0]``, ``reg_ack``
+   * - north, middle
+     - ``core_clk``
+   * - north, east half
+     - ``trigger_in``, ``timebase[63:0]``
+   * - west
+     - lane 2 group, then lane 0 group
+   * - east
+     - lane 3 group, then ``readout_valid``, ``readout_last``, ``readout_ready``, ``readout_data[63:0]`` facing the channel between lanes 1 and 3, then lane 1 group
+   * - south
+     - ``scan_en``, ``scan_in[23:0]``, ``scan_out[23:0]``
+
+A lane group holds the lane's bank and field pins. Each hub pin stands straight across the channel from the lane pin that it joins, so the groups of lanes 0 and 1 keep the lane's order and the groups of lanes 2 and 3, whose lanes are mirrored about the x axis, run in reverse.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins in order
+   * - west
+     - ``phy_lane3_symbol[9:0]``, ``phy_lane3_valid``, ``phy_lane2_symbol[9:0]``, ``phy_lane2_valid`` near the south-west corner, then ``phy_lane1_symbol[9:0]``, ``phy_lane1_valid``, ``phy_lane0_symbol[9:0]``, ``phy_lane0_valid`` near the north-west corner, so that lane 0 is northmost
+   * - north
+     - ``timebase_sync``, ``core_rst_n``, ``core_clk``, ``axi_clk``, ``axi_rst_n`` above the hub, then ``s_axil_*`` at the east end
+   * - east
+     - ``trig_in``, ``trig_out``, then ``m_axis_tready``, ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tdata[63:0]`` beside the channel between lanes 1 and 3
+   * - south
+     - chains of lane 0 (``scan_in[15:0]``, ``scan_out[15:0]``) and lane 2 (``[47:32]``), ``scan_en``, ``test_mode``, the hub's chains (``[87:64]``), then lane 3 (``[63:48]``), lane 1 (``[31:16]``) and the top's own chains (``[99:88]``)
+
+Supply feed
+-----------
+
+The top is fed at modelled bump sites on M9, each a 16 um pad. The sites stand in nine columns 30 um apart (x = 15 to 255 um) and five rows 41.4 um apart (y = 20.7 to 186.3 um). The columns alternate between the rails, starting with VDD, so each rail's bumps are 60 um apart along a row. The M9 mesh runs a strap of the column's rail under the centre of every bump column. The sign-off configuration feeds each bump at three points on that strap, at its centre and 6 um to either side. The sites follow the first outline and must be moved with the die outline once the floorplan fixes it.
+
+The partitions are fed through their M6 supply pins. Static IR drop is shared as 1% inside each partition and 2% in the top, with 3 mW for each SRAM.
