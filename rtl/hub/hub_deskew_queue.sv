@@ -1,0 +1,87 @@
+module hub_deskew_queue #(
+  parameter int DEPTH = 32
+) (
+  input  logic        core_clk,
+  input  logic        core_reset,
+  input  logic        scan_en,
+  input  logic        enable,
+  input  logic        push,
+  input  logic [16:0] push_entry,
+  input  logic        pop,
+  output logic [15:0] head,
+  output logic        head_marker,
+  output logic        filled,
+  output logic [7:0]  occupancy,
+  output logic        overflow
+);
+
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam logic [POINTER_BITS-1:0] LAST = POINTER_BITS'(DEPTH - 1);
+  localparam logic [COUNT_BITS-1:0] FULL = COUNT_BITS'(DEPTH);
+
+  logic [16:0]             entry [DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] next_pointer;
+  logic [COUNT_BITS-1:0]   count;
+  logic                    full;
+  logic                    line_clk;
+
+  assign full = count == FULL;
+  assign overflow = push && enable && full && !pop;
+  assign filled = count != '0;
+  assign head = entry[read_pointer][15:0];
+  assign next_pointer = read_pointer == LAST ? '0 : read_pointer + 1'b1;
+  assign occupancy = 8'(count);
+
+  // storage, clocked only when a symbol arrives
+  bert_clock_gate u_line_gate (
+    .clk(core_clk),
+    .enable(core_reset || (push && enable)),
+    .scan_en(scan_en),
+    .gated_clk(line_clk)
+  );
+
+  // a full line still stores the symbol, over its head, to keep the pop
+  // decision off the write enable. the overflow empties the line anyway.
+  always_ff @(posedge line_clk) begin
+    if (push) begin
+      entry[write_pointer] <= push_entry;
+    end
+  end
+
+  // pointers, emptied on overflow so that a marker held for alignment is
+  // given up and the next one is taken
+  always_ff @(posedge core_clk) begin
+    if (core_reset || !enable || overflow) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer == LAST ? '0 : write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= next_pointer;
+      end
+      if (push && !pop) begin
+        count <= count + 1'b1;
+      end else if (pop && !push) begin
+        count <= count - 1'b1;
+      end
+    end
+  end
+
+  // head marker, registered to keep the read mux out of the alignment decision
+  always_ff @(posedge core_clk) begin
+    if (core_reset || !enable || overflow) begin
+      head_marker <= 1'b0;
+    end else if (pop) begin
+      head_marker <= count > COUNT_BITS'(1) ? entry[next_pointer][16] : push_entry[16];
+    end else if (!filled) begin
+      head_marker <= push_entry[16];
+    end
+  end
+
+endmodule
