@@ -190,7 +190,7 @@ A write of one to ``SNAPSHOT.take`` copies every counter, saturation flag and hi
 Deskew
 ------
 
-Each lane sends one 16-bit lane field per symbol to the hub, which deskews the four lanes in symbol queues of ``DESKEW_DEPTH`` entries (32) and assembles one 64-bit capture word from one symbol of each enabled lane, lane 0 in bits 15:0.
+Each lane sends one 16-bit lane field per symbol to the hub, which deskews the four lanes in symbol queues of ``DESKEW_DEPTH`` entries (48) and assembles one 64-bit capture word from one symbol of each enabled lane, lane 0 in bits 15:0.
 
 .. list-table:: Lane field
    :header-rows: 1
@@ -342,7 +342,7 @@ Top registers
    * - 004h
      - ``PARAMS``
      - RO
-     - 0000_0020h
+     - 0000_0030h
      - 7:0 ``DESKEW_DEPTH``
    * - 008h
      - ``SCRATCH``

@@ -1,5 +1,5 @@
 module bert_hub #(
-  parameter int DESKEW_DEPTH = 32
+  parameter int DESKEW_DEPTH = 48
 ) (
   input  logic        core_clk,
   input  logic        core_reset,

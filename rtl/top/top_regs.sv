@@ -22,7 +22,7 @@ module top_regs (
   localparam logic [31:0] ID = 32'h5442_4552;
 
   // equal to the hub's default deskew depth
-  localparam int DESKEW_DEPTH = 32;
+  localparam int DESKEW_DEPTH = 48;
 
   // word addresses
   localparam logic [7:0] ADDR_ID = 8'h00;
