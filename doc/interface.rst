@@ -53,7 +53,7 @@ What each reset does:
    * - reset
      - effect
    * - ``core_rst_n`` alone
-     - Every ``core_clk`` register returns to its reset value: configuration, counters, histograms, alignment and lock, delay lines (empty), capture (disarmed, banks empty), event log (empty), readout buffer (empty), timebase (zero). ``m_axis_tvalid`` is low from the second ``core_clk`` edge after ``core_rst_n`` falls until the reset has been released. While the core side is in reset the AXI4-Lite port holds ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` low. An access that the port had already accepted completes with SLVERR. AXI4-Lite response channels that are waiting for ``bready`` or ``rready`` keep their response.
+     - Every ``core_clk`` register returns to its reset value: configuration, counters, histograms, alignment and lock, delay lines (empty), capture (disarmed, banks empty), event log (empty), readout buffer (empty), timebase (zero). ``m_axis_tvalid`` is low from the third ``core_clk`` edge after ``core_rst_n`` falls until the reset has been released. While the core side is in reset the AXI4-Lite port holds ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` low. An access that the port had already accepted completes with SLVERR, as soon as the AXI side sees the core reset, so a write that had reached its register just before may also be answered with SLVERR. AXI4-Lite response channels that are waiting for ``bready`` or ``rready`` keep their response.
    * - ``axi_rst_n`` alone
      - The AXI4-Lite port returns to idle: no response is pending, and ``bvalid`` and ``rvalid`` are low. A register access that had reached the core side is finished there (a write takes effect or not, depending on whether it reached the partition before the reset was seen in the core domain) and its response is discarded. The core side clears its request and acknowledge state. Nothing else in the core domain changes: traffic, capture and readout continue.
 
@@ -85,7 +85,8 @@ The lane keeps the current and previous valid words as a 20-bit window ``W[19:0]
 Ten phase decoders check every phase of every window for an 8b/10b code error (a 10-bit value that is not a valid code in either running disparity). The alignment state machine works as follows:
 
 * While not aligned, a run counter for each phase counts consecutive valid windows with no code error at that phase, and clears on an error. The lowest phase whose count reaches ``ALIGN_RUN`` is selected, and the lane is aligned.
-* While aligned, code errors at the selected phase are counted in consecutive blocks of ``LOSS_WINDOW`` valid symbols. When the count within one block reaches ``LOSS_ERRORS``, alignment is lost, the run counters restart from zero, and ``REALIGN_COUNT`` and the sticky ``align_lost`` flag are updated.
+* While aligned, code errors at the selected phase are counted in consecutive blocks of ``LOSS_WINDOW`` valid symbols. Blocks count from acquisition. When the count within one block reaches ``LOSS_ERRORS``, alignment is lost, the run counters restart from zero, and ``REALIGN_COUNT`` and the sticky ``align_lost`` flag are updated.
+* The symbol after the one that completes ``ALIGN_RUN`` is the first aligned symbol. A window setting of 0 means 256, and an error limit of 0 acts as 1.
 * In raw mode alignment is frozen: the phase and the aligned flag hold their values, and neither acquisition nor loss happens.
 * ``LANE_CLEAR.restart_align`` drops alignment at once and restarts acquisition.
 
@@ -94,7 +95,7 @@ When alignment is acquired at a phase different from the phase it last held, the
 Decoding
 ~~~~~~~~
 
-In decoded mode the main decoder decodes the selected phase with standard IEEE 802.3 clause 36 8b/10b tables, with bits ``abcdei fghj`` at symbol bits 0 to 9 and the decoded byte ``HGFEDCBA`` with A at bit 0. Running disparity is carried from symbol to symbol and starts negative after reset, after alignment is acquired and after a code error. A symbol has a disparity error when its code exists only for the other running disparity, or when its sub-blocks break the disparity rules. A symbol with a code error has an undefined byte. Code and disparity errors are counted only in decoded mode while aligned.
+In decoded mode the main decoder decodes the selected phase with standard IEEE 802.3 clause 36 8b/10b tables, with bits ``abcdei fghj`` at symbol bits 0 to 9 and the decoded byte ``HGFEDCBA`` with A at bit 0. Running disparity is carried from symbol to symbol and starts negative after reset, after alignment is acquired and after a code error. A symbol has a disparity error when its code exists only for the other running disparity, or when its sub-blocks break the disparity rules. A symbol with a code error has an undefined byte and is not compared by any checker. LFSR checkers advance past it by prediction, and it breaks a hunting run. Code and disparity errors are counted only in decoded mode while aligned.
 
 Checkers
 ~~~~~~~~
@@ -151,7 +152,7 @@ The D10.2 checker takes the first decoded byte that is 4Ah or B5h as its referen
 
 The custom checker compares raw words with the 80-bit pattern, bit 0 first, repeated. While hunting, it keeps the set of the 80 rotations that agree with every word since the hunt began, moving each candidate by ten bits a word. It locks on the lowest remaining rotation after ``LOCK_RUN`` consecutive words with at least one candidate left. It never locks before a pattern has been committed (``PATTERN_COMMIT``).
 
-A checked symbol is a valid symbol compared by a locked checker (for the scrambler, a data symbol). Its bit errors are the number of mismatched bits.
+A checked symbol is a valid symbol compared by a locked checker (for the scrambler, a data symbol). Its bit errors are the number of mismatched bits. The PRBS and D10.2 checkers compare K symbols like data. Checkers hunt and lock whether or not the lane is aligned. ``LANE_STATUS.checker`` reads 0 while no checker is locked.
 
 Counters and histogram
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -216,7 +217,7 @@ Every valid symbol of an enabled lane is written into that lane's queue. A symbo
 
 Alignment of the queues starts on ``DESKEW_CMD.align``, after a core reset, and, when ``DESKEW_CTRL.auto`` is set, whenever an enabled lane realigns. While aligning, each enabled lane's queue discards entries until a marker is at its head, and holds it there. When every enabled lane has a marker at its head, the queues are aligned, each lane's queue occupancy at that cycle is recorded in ``DESKEW_TAPn``, and reading starts. While aligned, one capture word is formed in every cycle in which every enabled queue holds at least one symbol, and one symbol is taken from each. A disabled lane's field is zero. The tolerated skew is ``DESKEW_DEPTH - 1`` symbols.
 
-When a symbol arrives at a full queue, it is dropped, the lane's sticky overflow flag is set and the queues are no longer aligned. Alignment then restarts on the next markers. A lane whose symbols stop holds back the others until its queue is empty and theirs fill, so a lane that stops for good leads to overflow. Capture words are formed only while aligned.
+When a symbol arrives at a full queue, every queue is emptied, the lane's sticky overflow flag is set and the queues are no longer aligned. Alignment then restarts on the markers that arrive afterwards. A write of ``DESKEW_CTRL.lanes`` also restarts alignment. The capture word that holds the markers is formed in the cycle alignment completes, and ``DESKEW_STATUS`` reads ``aligning`` once reset ends. A lane whose symbols stop holds back the others until its queue is empty and theirs fill, so a lane that stops for good leads to overflow. Capture words are formed only while aligned.
 
 Capture and readout
 -------------------
@@ -268,19 +269,19 @@ Trigger
 
 ``trig_out`` rises at E4 when E0 is the edge that samples the last bit of the erroneous aligned symbol (in raw mode, the word holding the bad bit) and that symbol starts a burst. This latency is fixed at four cycles for every phase and valid pattern.
 
-The capture trigger uses deskewed time: it is the first capture word that holds a burst start (bit 14) in a lane of ``CAPTURE_CTRL.lanes``, or, with ``CAPTURE_CTRL.trig_in``, the first capture word formed after ``trig_in`` was sampled high. ``CAPTURE_TRIGGER`` holds the trigger word's index within the capture.
+The capture trigger uses deskewed time: it is the first capture word that holds a burst start (bit 14) in a lane of ``CAPTURE_CTRL.lanes``, or, with ``CAPTURE_CTRL.trig_in``, the first capture word formed at least two cycles after the edge that samples ``trig_in`` high. ``CAPTURE_TRIGGER`` reads 0 both when no trigger has come and when the trigger was word 0, so ``CAPTURE_STATUS.started`` and the stream tell them apart. ``CAPTURE_TRIGGER`` holds the trigger word's index within the capture.
 
 Event log
 ---------
 
-The event log holds up to 256 entries of 128 bits. An entry is made in every cycle in which a capture word is formed that holds a burst start in a lane of ``LOG_CTRL.lanes`` while ``LOG_CTRL.enable`` is set, so bursts that start in the same deskewed cycle on several lanes share one entry. Entry bits 63:0 hold the timestamp, and bits 127:64 hold the capture word. The timestamp is the timebase value in the cycle the capture word is formed. Entries wait in a queue of four; when the queue is full or the log holds 256 entries, a new entry is dropped and ``LOG_LOST`` counts it.
+The event log holds up to 256 entries of 128 bits. An entry is made in every cycle in which a capture word is formed that holds a burst start in a lane of ``LOG_CTRL.lanes`` while ``LOG_CTRL.enable`` is set, so bursts that start in the same deskewed cycle on several lanes share one entry. Entry bits 63:0 hold the timestamp, and bits 127:64 hold the capture word. The timestamp is the value of the timebase counter in the cycle the capture word is formed. Entries wait in a queue of four; when the queue is full or the log holds 256 entries, a new entry is dropped and ``LOG_LOST`` counts it.
 
-Software reads the log by writing ``LOG_POP``: the oldest entry is moved into ``LOG_ENTRY0`` to ``LOG_ENTRY3`` and ``LOG_STATUS.entry_valid`` rises. A pop reads the log memory only in a cycle with no write, so entries and pops may meet in any order. A pop of an empty log clears ``entry_valid``.
+Software reads the log by writing ``LOG_POP``: the oldest entry is moved into ``LOG_ENTRY0`` to ``LOG_ENTRY3`` and ``LOG_STATUS.entry_valid`` rises. A pop takes the log memory in a cycle in which no entry is written, and a queued entry then waits, so the queue absorbs entries that arrive during pops. ``LOG_POP`` is acknowledged once the entry is in ``LOG_ENTRY0`` to ``LOG_ENTRY3``. ``LOG_STATUS.entries`` counts the memory and the queue together, and 256 is the limit of that total. A clear in the same cycle as a new entry wins, and that entry is not counted as lost. A pop of an empty log clears ``entry_valid``.
 
 Timebase
 --------
 
-The timebase is a 64-bit counter on ``core_clk`` that increments every cycle while ``TB_CTRL.run`` is set. ``TB_CMD.load`` loads ``TB_PRESET``. ``timebase_sync`` is asynchronous and passes through a two-stage synchronizer. With ``TB_CTRL.sync_load`` set, a rising edge of the synchronized ``timebase_sync`` loads ``TB_PRESET`` into the timebase three cycles after the synchronizer's first stage samples it high, and increments ``TB_SYNC_COUNT``. ``timebase_sync`` must stay high and then low for at least two ``core_clk`` cycles each.
+The timebase is a 64-bit counter on ``core_clk`` that increments every cycle while ``TB_CTRL.run`` is set. ``TB_CMD.load`` loads ``TB_PRESET``. ``timebase_sync`` is asynchronous and passes through a two-stage synchronizer. With ``TB_CTRL.sync_load`` set, a rising edge of the synchronized ``timebase_sync`` loads ``TB_PRESET`` into the timebase at the third edge after the edge at which the synchronizer's first stage samples it high, and increments ``TB_SYNC_COUNT``. ``timebase_sync`` must stay high and then low for at least two ``core_clk`` cycles each.
 
 AXI4-Lite register port
 -----------------------
@@ -307,7 +308,7 @@ AXI4-Lite register port
      - out, out, out, in
      - read data
 
-The port serves one access at a time. A write is accepted when both ``awvalid`` and ``wvalid`` are high: ``awready`` and ``wready`` rise together for one cycle. A read is accepted with ``arready`` for one cycle. When a write and a read are both presented to an idle port in the same cycle, the write is accepted first. Address bits 1:0 are ignored. The response is OKAY, or SLVERR when the core side was in reset at any time while the access was in flight, or when ``wstrb`` was not 4'b1111 (the write is then not performed). Register values reflect writes in the order accepted. Every access, including a read of a status register, has no side effect other than the one its table names.
+The port serves one access at a time. A write is accepted when both ``awvalid`` and ``wvalid`` are high: ``awready`` and ``wready`` rise together for one cycle. A read is accepted with ``arready`` for one cycle. When a write and a read are both presented to an idle port in the same cycle, the write is accepted first. Address bits 1:0 are ignored. Offsets 400h to FFFh of each region, regions 6 and 7 and addresses from 8000h read as zero and ignore writes. The response is OKAY, or SLVERR when the core side was in reset at any time while the access was in flight, or when ``wstrb`` was not 4'b1111 (the write is then not performed). Register values reflect writes in the order accepted. Every access, including a read of a status register, has no side effect other than the one its table names.
 
 Address map (byte addresses):
 
