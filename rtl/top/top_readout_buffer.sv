@@ -109,7 +109,15 @@ module top_readout_buffer (
 
   always_ff @(posedge core_clk) begin
     if (pop) begin
-      {m_axis_tlast, m_axis_tdata} <= head;
+      m_axis_tdata <= head[63:0];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      m_axis_tlast <= 1'b0;
+    end else if (pop) begin
+      m_axis_tlast <= head[64];
     end
   end
 
