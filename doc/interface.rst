@@ -53,9 +53,9 @@ What each reset does:
    * - reset
      - effect
    * - ``core_rst_n`` alone
-     - Every ``core_clk`` register returns to its reset value: configuration, counters, histograms, alignment and lock, delay lines (empty), capture (disarmed, banks empty), event log (empty), readout buffer (empty), timebase (zero). ``m_axis_tvalid`` is low from the third ``core_clk`` edge after ``core_rst_n`` falls until the reset has been released. While the core side is in reset the AXI4-Lite port holds ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` low. An access that the port had already accepted completes with SLVERR, as soon as the AXI side sees the core reset, so a write that had reached its register just before may also be answered with SLVERR. AXI4-Lite response channels that are waiting for ``bready`` or ``rready`` keep their response.
+     - Every ``core_clk`` register returns to its reset value: configuration, counters, histograms, alignment and lock, delay lines (empty), capture (disarmed, banks empty), event log (empty), readout buffer (empty), timebase (zero). ``m_axis_tvalid`` is low from the third ``core_clk`` edge after ``core_rst_n`` falls until the reset has been released. From the fourth ``core_clk`` edge after ``core_rst_n`` falls until the core side is out of reset, the AXI4-Lite port holds ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` low. Every register, ``SCRATCH`` included, is on ``core_clk`` and returns to its reset value. An access that the port had already accepted completes with SLVERR, as soon as the AXI side sees the core reset, so a write that had reached its register just before may also be answered with SLVERR. AXI4-Lite response channels that are waiting for ``bready`` or ``rready`` keep their response.
    * - ``axi_rst_n`` alone
-     - The AXI4-Lite port returns to idle: no response is pending, and ``bvalid`` and ``rvalid`` are low. A register access that had reached the core side is finished there (a write takes effect or not, depending on whether it reached the partition before the reset was seen in the core domain) and its response is discarded. The core side clears its request and acknowledge state. Nothing else in the core domain changes: traffic, capture and readout continue.
+     - The AXI4-Lite port returns to idle: no response is pending, and ``bvalid`` and ``rvalid`` are low. A register access that had reached the core side is finished there (a write takes effect or not, depending on whether it reached the partition before the reset was seen in the core domain) and its response is discarded. ``bvalid`` and ``rvalid`` are low from the fifth ``axi_clk`` edge after ``axi_rst_n`` falls. The core side clears its request and acknowledge state. Nothing else in the core domain changes: traffic, capture and readout continue.
 
 Both resets may be asserted in any order and overlap. No port accepts a transfer while the logic behind it is in reset. The first access accepted after a reset is served normally, including one presented in the first ``axi_clk`` cycle after ``axi_rst_n`` rises once the core side is out of reset.
 
@@ -213,7 +213,7 @@ Each lane sends one 16-bit lane field per symbol to the hub, which deskews the f
    * - 15
      - locked: a checker was locked when the symbol was checked
 
-Every valid symbol of an enabled lane is written into that lane's queue. A symbol is a marker when it equals ``LANE_MARKER.raw`` in raw mode, or is a K symbol whose byte equals ``LANE_MARKER.k`` in decoded mode.
+Every valid symbol of an enabled lane is written into that lane's queue. A symbol is a marker when it equals ``LANE_MARKER.raw`` in raw mode, or is a K symbol whose byte equals ``LANE_MARKER.k`` in decoded mode. Markers on a lane must be more than ``DESKEW_DEPTH`` plus the skew apart (96 symbols or more suit every skew), so that alignment cannot pair markers of different periods.
 
 Alignment of the queues starts on ``DESKEW_CMD.align``, after a core reset, and, when ``DESKEW_CTRL.auto`` is set, whenever an enabled lane realigns. While aligning, each enabled lane's queue discards entries until a marker is at its head, and holds it there. When every enabled lane has a marker at its head, the queues are aligned, each lane's queue occupancy at that cycle is recorded in ``DESKEW_TAPn``, and reading starts. While aligned, one capture word is formed in every cycle in which every enabled queue holds at least one symbol, and one symbol is taken from each. A disabled lane's field is zero. The tolerated skew is ``DESKEW_DEPTH - 1`` symbols.
 

@@ -182,7 +182,7 @@ module hub_capture (
     end else begin
       word_written <= write;
       trigger_written <= write && new_trigger;
-      word_dropped <= overrun || (overrun_stop && arm && word_valid);
+      word_dropped <= !arming && (overrun || (overrun_stop && arm && word_valid));
       post_pending <= write && trigger_found;
     end
   end
