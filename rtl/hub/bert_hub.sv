@@ -72,6 +72,15 @@ module bert_hub #(
   input  logic        readout_ready
 );
 
+  // reset
+  // the reset is registered at the boundary, so the port drives one flop and
+  // the fan-out tree starts inside the partition
+  logic partition_reset;
+
+  always_ff @(posedge core_clk) begin
+    partition_reset <= core_reset;
+  end
+
   logic [3:0][15:0] lane_field;
   logic [3:0]       lane_field_valid;
   logic [3:0]       lane_marker;
@@ -155,7 +164,7 @@ module bert_hub #(
   // partition blocks
   hub_regs u_regs (
     .core_clk(core_clk),
-    .core_reset(core_reset),
+    .core_reset(partition_reset),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
@@ -197,7 +206,7 @@ module bert_hub #(
     .DEPTH(DESKEW_DEPTH)
   ) u_deskew (
     .core_clk(core_clk),
-    .core_reset(core_reset),
+    .core_reset(partition_reset),
     .scan_en(scan_en),
     .lane_field(lane_field),
     .lane_field_valid(lane_field_valid),
@@ -218,7 +227,7 @@ module bert_hub #(
 
   hub_capture u_capture (
     .core_clk(core_clk),
-    .core_reset(core_reset),
+    .core_reset(partition_reset),
     .scan_en(scan_en),
     .word(word),
     .word_valid(word_valid),
@@ -250,7 +259,7 @@ module bert_hub #(
 
   hub_event_log u_event_log (
     .core_clk(core_clk),
-    .core_reset(core_reset),
+    .core_reset(partition_reset),
     .scan_en(scan_en),
     .word(word),
     .word_valid(word_valid),

@@ -32,6 +32,15 @@ module bert_lane (
   output logic        lane_trigger
 );
 
+  // reset
+  // the reset is registered at the boundary, so the port drives one flop and
+  // the fan-out tree starts inside the partition
+  logic partition_reset;
+
+  always_ff @(posedge core_clk) begin
+    partition_reset <= core_reset;
+  end
+
   logic              datapath_clk;
   logic              bank_clk;
   logic              in_valid;
@@ -107,7 +116,7 @@ module bert_lane (
 
   // input register
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (partition_reset) begin
       in_valid <= 1'b0;
     end else begin
       in_valid <= phy_valid && lane_enable;
@@ -121,7 +130,7 @@ module bert_lane (
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (partition_reset) begin
       snapshot_take <= 1'b0;
       bank_awake <= 1'b0;
       lane_realign <= 1'b0;
@@ -136,7 +145,7 @@ module bert_lane (
   assign idle_count_next = in_valid ? 16'd0 : idle_count + 16'd1;
 
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (partition_reset) begin
       idle_count <= '0;
       idle_timer_open <= 1'b1;
     end else if (in_valid || idle_timer_open) begin
@@ -150,7 +159,7 @@ module bert_lane (
   // datapath clock gate
   // the frontend's event pulses keep the gate open for one more edge, which
   // ends them before the ungated registers that count them see a second cycle
-  assign datapath_active = core_reset || in_valid || frontend_busy || statistics_busy || realign || align_lost || lock_lost || idle_open;
+  assign datapath_active = partition_reset || in_valid || frontend_busy || statistics_busy || realign || align_lost || lock_lost || idle_open;
   assign command_pending = clear_counters || clear_histogram || preset_counters || restart_align || restart_hunt || pattern_commit;
   assign datapath_enable = datapath_active || write_pending || command_pending;
 
@@ -162,7 +171,7 @@ module bert_lane (
   );
 
   // bank clock gate
-  assign bank_enable = core_reset || bank_awake;
+  assign bank_enable = partition_reset || bank_awake;
 
   bert_clock_gate u_bank_gate (
     .clk       (core_clk),
@@ -173,7 +182,7 @@ module bert_lane (
 
   lane_frontend u_frontend (
     .clk               (datapath_clk),
-    .core_reset        (core_reset),
+    .core_reset        (partition_reset),
     .in_word           (in_word),
     .in_valid          (in_valid),
     .out_valid         (symbol_valid),
@@ -214,7 +223,7 @@ module bert_lane (
   lane_statistics u_statistics (
     .clk                (datapath_clk),
     .core_clk           (core_clk),
-    .core_reset         (core_reset),
+    .core_reset         (partition_reset),
     .burst_gap          (burst_gap),
     .preset_value       (preset_value),
     .clear_counters     (clear_counters),
@@ -235,7 +244,7 @@ module bert_lane (
 
   // lane field and events
   always_ff @(posedge datapath_clk) begin
-    if (core_reset) begin
+    if (partition_reset) begin
       lane_field_valid <= 1'b0;
       lane_marker <= 1'b0;
       field_bit_error <= 1'b0;
@@ -263,7 +272,7 @@ module bert_lane (
 
   lane_regs u_regs (
     .clk                (core_clk),
-    .core_reset         (core_reset),
+    .core_reset         (partition_reset),
     .reg_req            (reg_req),
     .reg_write          (reg_write),
     .reg_addr           (reg_addr),
@@ -309,7 +318,7 @@ module bert_lane (
 
   lane_bank u_bank (
     .clk        (bank_clk),
-    .core_reset (core_reset),
+    .core_reset (partition_reset),
     .bank_req   (bank_req),
     .bank_write (bank_write),
     .bank_addr  (bank_addr),

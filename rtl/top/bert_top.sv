@@ -49,6 +49,7 @@ module bert_top (
 
   logic             core_reset_sync;
   logic             core_reset;
+  logic [4:0]       partition_reset;
   logic             axi_reset;
 
   logic             request_toggle;
@@ -138,6 +139,7 @@ module bert_top (
     .test_mode       (test_mode),
     .core_reset_sync (core_reset_sync),
     .core_reset      (core_reset),
+    .partition_reset (partition_reset),
     .axi_reset       (axi_reset)
   );
 
@@ -257,7 +259,7 @@ module bert_top (
   // lanes
   bert_lane u_lane0 (
     .core_clk         (core_clk),
-    .core_reset       (core_reset),
+    .core_reset       (partition_reset[0]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[15:0]),
     .scan_out         (scan_out[15:0]),
@@ -285,7 +287,7 @@ module bert_top (
 
   bert_lane u_lane1 (
     .core_clk         (core_clk),
-    .core_reset       (core_reset),
+    .core_reset       (partition_reset[1]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[31:16]),
     .scan_out         (scan_out[31:16]),
@@ -313,7 +315,7 @@ module bert_top (
 
   bert_lane u_lane2 (
     .core_clk         (core_clk),
-    .core_reset       (core_reset),
+    .core_reset       (partition_reset[2]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[47:32]),
     .scan_out         (scan_out[47:32]),
@@ -341,7 +343,7 @@ module bert_top (
 
   bert_lane u_lane3 (
     .core_clk         (core_clk),
-    .core_reset       (core_reset),
+    .core_reset       (partition_reset[3]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[63:48]),
     .scan_out         (scan_out[63:48]),
@@ -370,7 +372,7 @@ module bert_top (
   // hub
   bert_hub u_hub (
     .core_clk          (core_clk),
-    .core_reset        (core_reset),
+    .core_reset        (partition_reset[4]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[87:64]),
     .scan_out          (scan_out[87:64]),

@@ -6,6 +6,7 @@ module top_reset (
   input  logic test_mode,
   output logic core_reset_sync,
   output logic core_reset,
+  output logic [4:0] partition_reset,
   output logic axi_reset
 );
 
@@ -31,10 +32,20 @@ module top_reset (
   end
 
   // pipeline to the partitions
+  // each partition gets its own last stage so that no flop drives two
+  // partitions across the die. keep stops synthesis merging the copies
   always_ff @(posedge core_clk) begin
     core_reset_stage <= core_reset_sync;
     core_reset <= core_reset_stage;
   end
+
+  (* keep *) logic [4:0] partition_reset_copy;
+
+  always_ff @(posedge core_clk) begin
+    partition_reset_copy <= {5{core_reset_stage}};
+  end
+
+  assign partition_reset = partition_reset_copy;
 
   // axi domain
   bert_reset_sync u_axi_reset_sync (
