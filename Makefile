@@ -145,6 +145,60 @@ ci-place: $(BUILD)/lane/global_place.odb
 	$(call run,lane,check_place) env IN_DB=$< $(lane_env) \
 	  $(openroad) -log $(BUILD)/lane/check_place.log flow/check_place.tcl
 
+# own checks
+SIGNOFF_OUT := $(BUILD)/signoff
+CHECKS := $(BUILD)/checks
+JOBS ?= 8
+
+.PHONY: test ci model-test function-test ci-floorplan ci-early check-floorplan-% scan-shift-% \
+  reset-xsim bank-latency vt-share selftest
+
+test: ci
+
+model-test:
+	python3 -m pytest -q
+
+function-test:
+	signoff run signoff/bert_top.toml --only lock,design,bench,coverage,mutants -j $(JOBS) \
+	  --out $(SIGNOFF_OUT)/function
+
+ci-floorplan: $(BUILD)/lane/global_place.odb
+	env LEVEL=lane DB=$< UTILIZATION=$(utilization_lane) openroad -no_init -exit scripts/check_floorplan.tcl
+	env LEVEL=lane DB=$< CHECKS_DIR=$(CHECKS) bash scripts/check_floorplan_selftest.sh
+
+ci-early: $(BUILD)/lane/global_place.odb $(BUILD)/hub/synth.v $(BUILD)/top/synth.v
+	signoff run signoff/bert_lane.toml --early $(BUILD)/lane/global_place.odb --out $(SIGNOFF_OUT)/early_lane
+	signoff run signoff/bert_hub.toml --early $(BUILD)/hub/synth.v --out $(SIGNOFF_OUT)/early_hub
+	signoff run signoff/bert_top.toml --early $(BUILD)/top/synth.v --out $(SIGNOFF_OUT)/early_top
+
+ci: model-test function-test ci-place ci-floorplan ci-early
+
+check-floorplan-%: $(BUILD)/%/place.odb
+	env LEVEL=$* DB=$< UTILIZATION=$(utilization_$*) openroad -no_init -exit scripts/check_floorplan.tcl
+
+scan-shift-lane scan-shift-hub: scan-shift-%: $(BUILD)/%/place.odb
+	env LEVEL=$* DB=$< CHECKS_DIR=$(CHECKS) bash scripts/scan_shift_sim.sh
+
+scan-shift-top: $(BUILD)/top/place.odb $(BUILD)/lane/place.odb $(BUILD)/hub/place.odb
+	env LEVEL=top DB=$< PARTITION_DBS="$(BUILD)/lane/place.odb $(BUILD)/hub/place.odb" \
+	  CHECKS_DIR=$(CHECKS) bash scripts/scan_shift_sim.sh
+
+reset-xsim:
+	env CHECKS_DIR=$(CHECKS) bash scripts/reset_xsim.sh
+
+bank-latency:
+	env CHECKS_DIR=$(CHECKS) bash scripts/bank_latency.sh
+
+vt-share: $(addprefix $(BUILD)/,$(addsuffix /synth.v,$(LEVELS)))
+	python3 scripts/vt_share.py $^
+
+selftest: $(BUILD)/lane/place.odb
+	env LEVEL=lane DB=$< CHECKS_DIR=$(CHECKS) bash scripts/check_floorplan_selftest.sh
+	env LEVEL=lane DB=$< CHECKS_DIR=$(CHECKS) bash scripts/scan_shift_selftest.sh
+	env CHECKS_DIR=$(CHECKS) bash scripts/reset_xsim_selftest.sh
+	env CHECKS_DIR=$(CHECKS) bash scripts/bank_latency_selftest.sh
+	! python3 scripts/vt_share.py tests/cases/vt_share_slvt_over.v
+
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 
