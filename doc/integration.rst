@@ -6,33 +6,31 @@ Tatting-BERT is integrated as three hardened levels. The lane partition ``bert_l
 Hand-off views
 --------------
 
-Each level is built in ``build/LEVEL/``, where ``LEVEL`` is ``bert_lane``, ``bert_hub`` or ``bert_top``. The sign-off configurations ``signoff/LEVEL.toml`` read the first three files of the table by these names, and the top's configuration reads the partitions' abstract, GDS and timing views as hardened macros.
+Each level is built in ``build/LEVEL/``, where ``LEVEL`` is ``lane``, ``hub`` or ``top``, and its views are written to ``build/LEVEL/views/`` by ``make``. The sign-off configurations ``signoff/bert_LEVEL.toml`` read the synthesized netlist, the final database and the GDS by these names, and the top's configuration reads the partitions' abstracts, GDS and timing views as hardened macros.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - content
-   * - ``1_synth.v``
+   * - ``synth.v``
      - synthesized netlist, before scan insertion
-   * - ``6_final.odb``
+   * - ``final.odb``, ``final.def``
      - routed and filled database
-   * - ``6_final.gds``
+   * - ``final.gds``
      - layout
-   * - ``LEVEL.v``
+   * - ``views/DESIGN.v``
      - final netlist, with scan
-   * - ``LEVEL.spef``
+   * - ``views/DESIGN_SS.spef``, ``views/DESIGN_FF.spef``
      - extracted parasitics
-   * - ``LEVEL.lef``
-     - abstract (partitions)
-   * - ``LEVEL.gds``
-     - exact copy of ``6_final.gds`` (partitions)
-   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
-     - timing views at the slow, typical and fast corners (partitions)
+   * - ``views/DESIGN.lef``
+     - abstract
+   * - ``views/DESIGN_SS.lib``, ``views/DESIGN_TT.lib``, ``views/DESIGN_FF.lib``
+     - timing views at the slow, typical and fast corners
+   * - ``views/DESIGN.sdc``
+     - constraints as written by the timer
 
-The constraints are handed over as they stand in ``constraints/``, one file per level and mode (``LEVEL.func.sdc`` and ``LEVEL.shift.sdc``).
-
-The top's sign-off accepts a partition only when the partition's own run has passed on the same GDS, so ``LEVEL.gds`` must be a byte copy of the ``6_final.gds`` that the partition's run judged. Each timing view is written in a session that has only its own corner loaded, because with several corners loaded the fast view gets the slow clock-to-output delays and hides hold misses at the top. The views are written from the functional SDC read with the Tcl variable ``abstract_views`` set to 1. That leaves out the driving cell of the clock port, which ``write_timing_model`` would otherwise add to every arc of the view (about 25 ps).
+The top's sign-off accepts a partition only when the partition's own run has passed on the same GDS, so the top reads the partition's ``final.gds`` itself. Each timing view is written in a session that has only its own corner loaded, because with several corners loaded the fast view gets the slow clock-to-output delays and hides hold misses at the top. The views are written from the functional SDC read with the Tcl variable ``abstract_views`` set to 1. That leaves out the driving cell of the clock port, which ``write_timing_model`` would otherwise add to every arc of the view (about 25 ps).
 
 Constraints
 -----------

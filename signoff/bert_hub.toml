@@ -2,9 +2,9 @@ include = "signoff/bert_hub.limits.toml"
 design = "designs/bert_hub.json"
 
 [files]
-synth = "build/bert_hub/1_synth.v"
-odb = "build/bert_hub/6_final.odb"
-gds = "build/bert_hub/6_final.gds"
+synth = "build/hub/synth.v"
+odb = "build/hub/final.odb"
+gds = "build/hub/final.gds"
 
 [[mode]]
 name = "func"

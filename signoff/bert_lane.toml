@@ -2,9 +2,9 @@ include = "signoff/bert_lane.limits.toml"
 design = "designs/bert_lane.json"
 
 [files]
-synth = "build/bert_lane/1_synth.v"
-odb = "build/bert_lane/6_final.odb"
-gds = "build/bert_lane/6_final.gds"
+synth = "build/lane/synth.v"
+odb = "build/lane/final.odb"
+gds = "build/lane/final.gds"
 
 [[mode]]
 name = "func"

@@ -3,9 +3,9 @@ design = "designs/bert_top.json"
 related_clocks = [["core_clk", "axi_clk"]]
 
 [files]
-synth = "build/bert_top/1_synth.v"
-odb = "build/bert_top/6_final.odb"
-gds = "build/bert_top/6_final.gds"
+synth = "build/top/synth.v"
+odb = "build/top/final.odb"
+gds = "build/top/final.gds"
 
 [[mode]]
 name = "func"
@@ -25,15 +25,15 @@ model = ["sim/fakeram_256x128.v"]
 
 [[macro]]
 name = "bert_lane"
-lef = "build/bert_lane/bert_lane.lef"
-gds = "build/bert_lane/bert_lane.gds"
-lib = { slow = "build/bert_lane/bert_lane_SS.lib", typical = "build/bert_lane/bert_lane_TT.lib", fast = "build/bert_lane/bert_lane_FF.lib" }
+lef = "build/lane/views/bert_lane.lef"
+gds = "build/lane/final.gds"
+lib = { slow = "build/lane/views/bert_lane_SS.lib", typical = "build/lane/views/bert_lane_TT.lib", fast = "build/lane/views/bert_lane_FF.lib" }
 
 [[macro]]
 name = "bert_hub"
-lef = "build/bert_hub/bert_hub.lef"
-gds = "build/bert_hub/bert_hub.gds"
-lib = { slow = "build/bert_hub/bert_hub_SS.lib", typical = "build/bert_hub/bert_hub_TT.lib", fast = "build/bert_hub/bert_hub_FF.lib" }
+lef = "build/hub/views/bert_hub.lef"
+gds = "build/hub/final.gds"
+lib = { slow = "build/hub/views/bert_hub_SS.lib", typical = "build/hub/views/bert_hub_TT.lib", fast = "build/hub/views/bert_hub_FF.lib" }
 
 [[crossing]]
 scheme = "synchroniser"
