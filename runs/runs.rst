@@ -1,0 +1,63 @@
+Run table
+=========
+
+One row per run that reached a stage worth recording. WNS and TNS are setup figures at the SS corner, hold is the worst hold slack at the FF corner, both in ps. Area is the standard-cell area in um2, SRAMs excluded. Placed figures use ideal clocks and estimated wires, so hold is not meaningful before the clock tree. The record of each run is in the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area
+   * - r01_synthesis_sizing
+     - c496249
+     - hub
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 15,501 (12,479 at depth 32)
+     - 2,916
+   * - r02_first_placement
+     - 2e88cb1
+     - lane
+     - placement
+     - +17.2
+     - 0
+     -
+     -
+     -
+     - 16,422
+     - 2,428
+   * - r02_first_placement
+     - 2e88cb1
+     - hub
+     - placement
+     - +27.9
+     - 0
+     -
+     -
+     -
+     - 15,504
+     - 3,098
+   * - r02_first_placement
+     - 2e88cb1
+     - top
+     - placement
+     - +22.4
+     - 0
+     -
+     -
+     -
+     - 5,058
+     - 1,366
