@@ -151,7 +151,7 @@ CHECKS := $(BUILD)/checks
 JOBS ?= 8
 
 .PHONY: test ci model-test function-test ci-floorplan ci-early check-floorplan-% scan-shift-% \
-  reset-xsim bank-latency vt-share selftest
+  reset-xsim bank-latency vt-share selftest flat-timing idle-power
 
 test: ci
 
@@ -189,6 +189,14 @@ reset-xsim:
 bank-latency:
 	env CHECKS_DIR=$(CHECKS) bash scripts/bank_latency.sh
 
+flat-timing:
+	env LANE_DIR=$(BUILD)/lane HUB_DIR=$(BUILD)/hub TOP_DIR=$(BUILD)/top WORK=$(CHECKS)/flat_timing \
+	  bash scripts/flat_timing.sh
+
+idle-power:
+	env LANE_DIR=$(BUILD)/lane HUB_DIR=$(BUILD)/hub TOP_DIR=$(BUILD)/top WORK=$(CHECKS)/idle_power \
+	  bash scripts/idle_power.sh
+
 vt-share: $(addprefix $(BUILD)/,$(addsuffix /synth.v,$(LEVELS)))
 	python3 scripts/vt_share.py $^
 
@@ -198,6 +206,10 @@ selftest: $(BUILD)/lane/place.odb
 	env CHECKS_DIR=$(CHECKS) bash scripts/reset_xsim_selftest.sh
 	env CHECKS_DIR=$(CHECKS) bash scripts/bank_latency_selftest.sh
 	! python3 scripts/vt_share.py tests/cases/vt_share_slvt_over.v
+	env LANE_DIR=$(BUILD)/lane HUB_DIR=$(BUILD)/hub TOP_DIR=$(BUILD)/top WORK=$(CHECKS)/flat_selftest \
+	  bash scripts/flat_timing_selftest.sh
+	env LANE_DIR=$(BUILD)/lane HUB_DIR=$(BUILD)/hub TOP_DIR=$(BUILD)/top WORK=$(CHECKS)/idle_selftest \
+	  bash scripts/idle_power_selftest.sh
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
