@@ -17,7 +17,10 @@ export SRAMS := fakeram_256x64 fakeram_256x128
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
 LEVELS := lane hub top
-STAGES := synth floorplan pdn global_place place
+STAGES := synth floorplan pdn global_place place cts global_route route eco final views
+
+# clock tree
+export CLOCK_INSERTION := 350
 
 design_lane := bert_lane
 design_hub := bert_hub
@@ -39,7 +42,9 @@ sdc_top ?= constraints/bert_top.func.sdc
 
 views_lane :=
 views_hub :=
-views_top = $(foreach name,lane hub,$(BUILD)/$(name)/$(design_$(name)).lef $(BUILD)/$(name)/$(design_$(name)).lib)
+views_top = $(foreach name,lane hub,$(BUILD)/$(name)/views/$(design_$(name)).lef \
+  $(foreach corner,SS FF,$(BUILD)/$(name)/views/$(design_$(name))_$(corner).lib))
+gds_top = $(BUILD)/lane/final.gds $(BUILD)/hub/final.gds
 
 setup_scripts := flow/setup.tcl flow/platform.tcl
 platform_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -129,16 +134,81 @@ endef
 
 $(foreach name,$(LEVELS),$(eval $(call level_rules,$(name))))
 
-# partition views for the top, from the placed partitions
-define view_rules
-$(eval $(call stamp,$(1),abstract,$(BUILD)/$(1)/place.odb $(sdc_$(1)) $(setup_scripts) flow/abstract.tcl))
-$(BUILD)/$(1)/$(design_$(1)).lef $(BUILD)/$(1)/$(design_$(1)).lib &: $(BUILD)/$(1)/abstract.hash
-	@echo "== $(1) abstract"
-	$(call run,$(1),abstract) env IN_DB=$(BUILD)/$(1)/place.odb $$($(1)_env) \
-	  $(openroad) -log $(BUILD)/$(1)/abstract.log flow/abstract.tcl
+back_scripts := $(setup_scripts) flow/corners.tcl flow/reports.tcl flow/netlist_names.tcl
+cell_gds = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+define back_rules
+$(1)-cts: $(BUILD)/$(1)/cts.odb
+$(1)-global_route: $(BUILD)/$(1)/global_route.odb
+$(1)-route: $(BUILD)/$(1)/route.odb
+$(1)-eco: $(BUILD)/$(1)/eco.odb
+$(1)-final: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png
+$(1)-views: $(foreach corner,SS TT FF,$(BUILD)/$(1)/views/$(design_$(1))_$(corner).lib)
+
+$(eval $(call stamp,$(1),cts,$(BUILD)/$(1)/place.odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/cts.tcl,$(CLOCK_INSERTION)))
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash
+	@echo "== $(1) cts"
+	$(call run,$(1),cts) env IN_DB=$(BUILD)/$(1)/place.odb $$($(1)_env) \
+	  $(openroad) -log $(BUILD)/$(1)/cts.log flow/cts.tcl
+
+$(eval $(call stamp,$(1),global_route,$(BUILD)/$(1)/cts.odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/global_route.tcl))
+$(BUILD)/$(1)/global_route.odb: $(BUILD)/$(1)/global_route.hash
+	@echo "== $(1) global_route"
+	$(call run,$(1),global_route) env IN_DB=$(BUILD)/$(1)/cts.odb $$($(1)_env) \
+	  $(openroad) -log $(BUILD)/$(1)/global_route.log flow/global_route.tcl
+
+$(eval $(call stamp,$(1),route,$(BUILD)/$(1)/global_route.odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/detail_route.tcl))
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash
+	@echo "== $(1) route"
+	$(call run,$(1),route) env IN_DB=$(BUILD)/$(1)/global_route.odb $$($(1)_env) \
+	  $(openroad) -log $(BUILD)/$(1)/route.log flow/detail_route.tcl
+
+$(eval $(call stamp,$(1),eco,$(BUILD)/$(1)/route.odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/eco.tcl))
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
+	@echo "== $(1) eco"
+	$(call run,$(1),eco) env IN_DB=$(BUILD)/$(1)/route.odb IN_SPEF=$(BUILD)/$(1)/route.spef $$($(1)_env) \
+	  $(openroad) -log $(BUILD)/$(1)/eco.log flow/eco.tcl
+
+$(eval $(call stamp,$(1),final,$(BUILD)/$(1)/eco.odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/finish.tcl))
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.hash
+	@echo "== $(1) final"
+	$(call run,$(1),final) env IN_DB=$(BUILD)/$(1)/eco.odb $$($(1)_env) \
+	  $(openroad) -log $(BUILD)/$(1)/final.log flow/finish.tcl
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/stream.py $(gds_$(1))
+	@echo "== $(1) gds"
+	$(call run,$(1),gds) klayout -zz -r flow/stream.py -rd design=$(design_$(1)) \
+	  -rd def_file=$(BUILD)/$(1)/final.def -rd gds_file=$$@ -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lef_files="$(platform_lefs) $(filter %.lef,$(views_$(1)))" -rd gds_files="$(cell_gds)" \
+	  -rd block_gds_files="$(gds_$(1))" -rd black_boxes="fakeram.*" > $(BUILD)/$(1)/gds.log 2>&1 \
+	  || { tail -5 $(BUILD)/$(1)/gds.log; exit 1; }
+
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.odb flow/layout_image.py
+	@klayout -zz -r flow/layout_image.py -rd def_file=$(BUILD)/$(1)/final.def -rd image=$$@ \
+	  -rd lef_files="$(platform_lefs) $(filter %.lef,$(views_$(1)))"
+
+# one corner a session, since with several loaded the fast view gets the
+# slow clock-to-output
+$(BUILD)/$(1)/views/$(design_$(1))_%.lib: $(BUILD)/$(1)/final.odb flow/views.tcl $(back_scripts) $(sdc_$(1))
+	@echo "== $(1) views $$*"
+	@mkdir -p $(BUILD)/$(1)/views
+	$(call run,$(1),views_$$*) env CORNERS=$$* IN_DB=$(BUILD)/$(1)/final.odb $$($(1)_env) \
+	  $(openroad) -log $(BUILD)/$(1)/views_$$*.log flow/views.tcl
+
+$(BUILD)/$(1)/views/$(design_$(1)).lef: $(BUILD)/$(1)/views/$(design_$(1))_SS.lib
 endef
 
-$(foreach name,lane hub,$(eval $(call view_rules,$(name))))
+$(foreach name,$(LEVELS),$(eval $(call back_rules,$(name))))
+
+.PHONY: signoff signoff-lane signoff-hub signoff-top
+signoff-lane signoff-hub: signoff-%: $(BUILD)/%/final.gds $(BUILD)/%/views/bert_%_TT.lib
+	signoff run signoff/bert_$*.toml -j $(JOBS) --out $(SIGNOFF_OUT)/bert_$*
+
+signoff-top: $(BUILD)/top/final.gds signoff-lane signoff-hub
+	signoff run signoff/bert_top.toml -j $(JOBS) --out $(SIGNOFF_OUT)/bert_top
+
+signoff: signoff-top
+	$(MAKE) reset-xsim scan-shift-lane scan-shift-hub scan-shift-top bank-latency vt-share flat-timing idle-power
 
 ci-place: $(BUILD)/lane/global_place.odb
 	@echo "== lane placement checks"

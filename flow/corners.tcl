@@ -65,9 +65,14 @@ proc read_constraints {} {
   unset_case_analysis [get_ports scan_en]
 }
 
-# one SPEF for every corner, since the kit has one set of extraction rules
-proc read_parasitics {file} {
+# One extraction serves every corner, since the kit has one set of rules.
+# The router's patches are dropped from the database by the extraction, so a
+# stage writes its database first.
+proc extract_corners {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
   foreach corner $::corners {
-    read_spef -corner $corner $file
+    read_spef -corner $corner $spef
   }
 }

@@ -2,7 +2,15 @@ source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/reports.tcl
 source $::env(FLOW_DIR)/netlist_names.tcl
 
-read_db $::env(IN_DB)
+# The top can be built again from its placed DEF, so that the partitions
+# take their routed abstracts in place of the placed ones.
+if {[info exists ::env(IN_DEF)]} {
+  read_def $::env(IN_DEF)
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+} else {
+  read_db $::env(IN_DB)
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 read_constraints
@@ -26,10 +34,24 @@ foreach inst [$block getInsts] {
   }
 }
 
+# partition clock pins
+# At the top the partitions' clock pins get a trunk of their own, which
+# reaches them ahead of the top's registers by the partitions' insertion
+# delay.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && ![dict exists $sram_clocks $inst]} {
+    [$inst findITerm core_clk] disconnect
+    lappend partitions $inst
+  }
+}
+
 # clock tree
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -sink_clustering_enable -balance_levels -repair_clock_nets
+# SLVT buffers keep the tree below the insertion target; RVT buffers put the
+# lane's registers 150 ps beyond it.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -sink_clustering_enable -repair_clock_nets
 
 # Nets below a clock net through buffers only, so they carry the same gated
 # clock.
@@ -49,56 +71,304 @@ proc buffered_nets {net} {
   return $found
 }
 
-# SRAM clock pins join the leaf net of their clock whose registers lie nearest
-set sram_lines {}
-dict for {inst net} $sram_clocks {
-  set term [$inst findITerm clk]
-  set box [$term getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nearest ""
-  foreach leaf [buffered_nets $net] {
-    foreach iterm [$leaf getITerms] {
-      if {![string match SDF* [[[$iterm getInst] getMaster] getName]] || ![$iterm isInputSignal]} {
-        continue
-      }
-      set box [$iterm getBBox]
-      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-        set nearest [list $distance $leaf [[$iterm getInst] getName]]
-      }
-    }
-  }
-  lassign $nearest distance leaf register
-  $term connect $leaf
-  lappend sram_lines [format "%s joins %s beside %s, %.1f um" [$inst getName] [$leaf getName] $register [expr {double($distance) / $dbu}]]
-}
-puts [join $sram_lines "\n"]
-
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# insertion delay target
-# Every partition reaches the same mean arrival at its port registers at the
-# slow corner, so delay buffers go between the clock port and the tree's root
-# until the mean lies within 10 ps of the target.
-set target $::env(CLOCK_INSERTION)
-set root_net [[$block findBTerm core_clk] getNet]
-set box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set core [$block getCoreArea]
-set pad_x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax]) / double($dbu)}]
-set pad_y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax]) / double($dbu)}]
-set delay_stages 0
+# clock latency of every register at the slow corner, in ps
+proc register_latencies {} {
+  set latency {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin by_corner} $pins {
+      dict set latency [get_full_name $pin] [expr {1e12 * [dict get $by_corner SS]}]
+    }
+  }
+  return $latency
+}
+
+# The database escapes the brackets in names, and the timer does not.
+proc timer_name {inst mterm} {
+  return [string map {\\ {}} [$inst getName]]/[$mterm getName]
+}
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# registers below an instance of the clock tree, through buffers and gates
+proc downstream_registers {inst} {
+  set found {}
+  set insts [list $inst]
+  while {[llength $insts]} {
+    set insts [lassign $insts inst]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach sink [[$iterm getNet] getITerms] {
+        set load [$sink getInst]
+        if {![$sink isInputSignal] || [[$load getMaster] isBlock]} {
+          continue
+        }
+        if {[regexp {^(BUF|ICG)} [[$load getMaster] getName]]} {
+          lappend insts $load
+        } else {
+          lappend found [timer_name $load [$sink getMTerm]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# clock arrival at a pin at the slow corner, in ps
+proc pin_arrival {pin} {
+  sta::worst_slack_cmd max
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {1e12 * [dict get [lindex $arrival 1] SS]}]
+}
+
+# SRAM clock pins
+# Each SRAM gets a clock buffer of its own beside its pin, which keeps the
+# SRAM's load off the tree. The buffer joins, by trial, the net of the SRAM's
+# own clock tree that brings the SRAM's clock nearest the mean arrival of the
+# registers on its data pins. Only nets that a tree buffer drives are tried,
+# since a clock gate slows down under the extra wire.
+set latency [register_latencies]
+set sram_lines {}
+set sram_count 0
+dict for {inst net} $sram_clocks {
+  set name [$inst getName]
+  set data_registers {}
+  set cell [sta::find_instance $name]
+  set inputs [get_pins -of_objects $cell -filter "direction == input"]
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  foreach pin [concat [get_fanin -to $inputs -startpoints_only -flat] [get_fanout -from $outputs -endpoints_only -flat]] {
+    if {[catch {get_cells -of_objects $pin} register]} {
+      continue
+    }
+    foreach clock_pin [get_pins -quiet -of_objects $register -filter "name == CLK"] {
+      if {[dict exists $latency [get_full_name $clock_pin]]} {
+        lappend data_registers [dict get $latency [get_full_name $clock_pin]]
+      }
+    }
+  }
+  if {![llength $data_registers]} {
+    set data_registers [dict values $latency]
+  }
+  set wanted [mean_of $data_registers]
+  set term [$inst findITerm clk]
+  set box [$term getBBox]
+  set x [$box xCenter]
+  set y [$box yCenter]
+  incr sram_count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] sram_clock_$sram_count]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set sram_net [odb::dbNet_create $block sram_clock_$sram_count]
+  [$buffer findITerm Y] connect $sram_net
+  $term connect $sram_net
+  set clock_pin [get_pins -of_objects $cell -filter "name == clk"]
+  set best ""
+  foreach candidate [buffered_nets $net] {
+    set driver [$candidate getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    [$buffer findITerm A] connect $candidate
+    estimate_parasitics -placement
+    set arrival [pin_arrival $clock_pin]
+    [$buffer findITerm A] disconnect
+    if {$best eq "" || abs($arrival - $wanted) < abs([lindex $best 0] - $wanted)} {
+      set best [list $arrival $candidate]
+    }
+  }
+  lassign $best arrival leaf
+  [$buffer findITerm A] connect $leaf
+  estimate_parasitics -placement
+
+  # An SRAM still early against its data registers gets delay buffers.
+  set stages 0
+  while {1} {
+    set sram_arrival [pin_arrival $clock_pin]
+    if {$wanted - $sram_arrival <= 15.0 || $stages >= 8} {
+      break
+    }
+    incr stages
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $clock_pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name sram_clock_${sram_count}_delay_$stages -net_name sram_clock_${sram_count}_delayed_$stages
+    estimate_parasitics -placement
+  }
+  lappend sram_lines [format "cts: %s clocked from %s with %d delay stages, clock at %.1f ps, data registers at %.1f ps" \
+    $name [$leaf getName] $stages $sram_arrival $wanted]
+}
+puts [join $sram_lines "\n"]
+
+# skew trim
+# The tree builder balances the gated branches against the free ones with
+# chains of delay buffers and overshoots on some. A buffer comes out of a
+# chain while every register below it lies more than a stage after the mean.
+set chain_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]]} {
+    lappend chain_buffers $inst
+  }
+}
 while {1} {
-  set port_mean [lindex [dict get [clock_insertion] core_clk SS] 3]
-  puts [format "cts: core_clk port registers at %.1f ps after %d delay stages, target %.1f ps" $port_mean $delay_stages $target]
-  if {$target - $port_mean <= 10.0} {
+  set latency [register_latencies]
+  set mean [mean_of [dict values $latency]]
+  set best ""
+  foreach inst $chain_buffers {
+    set times {}
+    foreach pin [downstream_registers $inst] {
+      if {[dict exists $latency $pin]} {
+        lappend times [dict get $latency $pin]
+      }
+    }
+    if {![llength $times]} {
+      continue
+    }
+    set late [expr {[tcl::mathfunc::min {*}$times] - $mean}]
+    if {$late > 15.0 && ($best eq "" || $late > [lindex $best 0])} {
+      set best [list $late $inst [llength $times]]
+    }
+  }
+  if {$best eq ""} {
     break
   }
-  incr delay_stages
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$root_net getName] \
-    -location [list $pad_x $pad_y] -buffer_name clock_delay_$delay_stages -net_name clock_delayed_$delay_stages
+  lassign $best late inst count
+  puts [format "cts: %s removed, %d registers below it %.1f ps or more after the mean of %.1f ps" [$inst getName] $count $late $mean]
+  set chain_buffers [lsearch -all -inline -not -exact $chain_buffers $inst]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
   estimate_parasitics -placement
+}
+
+
+proc port_location {block port} {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  return [list [expr {min(max([$box xCenter], [$core xMin]), [$core xMax]) / double($dbu)}] \
+    [expr {min(max([$box yCenter], [$core yMin]), [$core yMax]) / double($dbu)}]]
+}
+
+# clock input buffers
+# Each clock pin drives one buffer beside it, so the port's driver sees a
+# short net and the top's tree one input. The port takes a new net at each
+# insertion, and the net that it had stays on the loads' side.
+set clock_ports [lmap port {core_clk axi_clk} {
+  if {[$block findBTerm $port] eq "NULL"} continue
+  set port
+}]
+foreach port $clock_ports {
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -net [[[$block findBTerm $port] getNet] getName] \
+    -location [port_location $block $port] -buffer_name ${port}_input -net_name ${port}_input_net
+}
+
+# The tree's buffers take legal places before the arrivals are measured.
+detailed_placement
+estimate_parasitics -placement
+
+# partition trunk
+# One driver at the middle of the partitions' clock pins feeds a buffer beside
+# each pin. Each of these takes the size and flavour whose arrival lies
+# nearest the latest pin's earliest arrival, so the pins arrive together.
+set target $::env(CLOCK_INSERTION)
+if {[llength $partitions]} {
+  set x 0
+  set y 0
+  foreach inst $partitions {
+    set box [[$inst findITerm core_clk] getBBox]
+    incr x [$box xCenter]
+    incr y [$box yCenter]
+  }
+  set x [expr {$x / [llength $partitions] / double($dbu)}]
+  set y [expr {$y / [llength $partitions] / double($dbu)}]
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] partition_clock_driver]
+  $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $driver setPlacementStatus PLACED
+  set trunk [odb::dbNet_create $block partition_clock_trunk]
+  [$driver findITerm A] connect [[$block findBTerm core_clk] getNet]
+  [$driver findITerm Y] connect $trunk
+  set leaf_masters {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_L
+    BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL}
+  set leaves {}
+  foreach inst $partitions {
+    set term [$inst findITerm core_clk]
+    set box [$term getBBox]
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] [$inst getName]_clock]
+    $leaf setLocation [$box xCenter] [$box yCenter]
+    $leaf setPlacementStatus PLACED
+    set net [odb::dbNet_create $block [$inst getName]_clock]
+    [$leaf findITerm A] connect $trunk
+    [$leaf findITerm Y] connect $net
+    $term connect $net
+    lappend leaves $leaf [sta::find_pin [$inst getName]/core_clk]
+  }
+  estimate_parasitics -placement
+
+  # arrival of every pin with every leaf master
+  set choices {}
+  foreach {leaf pin} $leaves {
+    foreach master $leaf_masters {
+      $leaf swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
+      dict set choices $leaf $master [pin_arrival $pin]
+    }
+    $leaf swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+  }
+  set wanted 0.0
+  dict for {leaf arrivals} $choices {
+    set wanted [expr {max($wanted, [tcl::mathfunc::min {*}[dict values $arrivals]])}]
+  }
+  foreach {leaf pin} $leaves {
+    set best ""
+    dict for {master arrival} [dict get $choices $leaf] {
+      if {$best eq "" || abs($arrival - $wanted) < abs([dict get $choices $leaf [lindex $best 0]] - $wanted)} {
+        set best [list $master]
+      }
+    }
+    $leaf swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  }
+  estimate_parasitics -placement
+  set arrivals [lmap {leaf pin} $leaves {pin_arrival $pin}]
+  puts [format "cts: partition clock pins at %s ps" [join [lmap arrival $arrivals {format %.1f $arrival}] " "]]
+  set target [expr {[mean_of $arrivals] + $::env(CLOCK_INSERTION)}]
+}
+
+# insertion delay target
+# Every partition reaches the same mean arrival at its port registers at the
+# slow corner, and the top's registers that arrival after the partitions'
+# clock pins. Small delay buffers go between each clock pin and its input
+# buffer until the mean lies within 10 ps of the target.
+foreach port $clock_ports {
+  set delay_stages 0
+  while {1} {
+    set port_mean [lindex [dict get [clock_insertion] $port SS] 3]
+    puts [format "cts: %s port registers at %.1f ps after %d delay stages, target %.1f ps" $port $port_mean $delay_stages $target]
+    if {$target - $port_mean <= 10.0} {
+      break
+    }
+    incr delay_stages
+    set loads {}
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "partition_clock_driver"} {
+        lappend loads [sta::find_pin [timer_name [$iterm getInst] [$iterm getMTerm]]]
+      }
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads -location [port_location $block $port] \
+      -buffer_name ${port}_delay_$delay_stages -net_name ${port}_delayed_$delay_stages
+    estimate_parasitics -placement
+  }
 }
 
 # The port budgets count from the clock's mean arrival at the registers, so
@@ -110,10 +380,12 @@ stage_reports cts_tree
 
 # timing repair
 # The hold margin covers the flat run, where a partition's hold reads a few
-# ps worse than alone.
+# ps worse than alone. Hold repair may use the platform's delay cells, which
+# the weak-cell rule of synthesis keeps out otherwise.
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10 -setup_margin 5
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 global_connect

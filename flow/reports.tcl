@@ -128,5 +128,21 @@ proc stage_reports {stage} {
       -unique_paths_to_endpoint -fields {slew cap fanout} -digits 1 >> $file
     report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 1 >> $file
   }
-  report_design_area >> $file
+  tee -quiet -append -file $file {report_design_area}
+}
+
+# markers in a report of the detailed router
+proc route_markers {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set count 0
+  set report [open $file r]
+  while {[gets $report line] >= 0} {
+    if {[string match "*violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $report
+  return $count
 }
