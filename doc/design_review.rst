@@ -19,7 +19,7 @@ Faults of the first review
      - After ``core_rst_n`` with lanes disabled and capture disarmed, every large clock gate is closed, so synchronous resets never reach the capture pointers, log pointer, checker lock and counters.
      - high
      - Every high-level gate is held open while its domain's reset is asserted. The minimum ``core_rst_n`` length covers the synchronizer, the assertion stages, the reset pipeline, one gate latency and the deepest pipeline.
-     - ``gating`` (reset at minimum length with lanes disabled and capture disarmed, then capture and counters from the first cycle), four-state reset simulation
+     - ``gating`` (reset at minimum length with lanes disabled and capture disarmed, then capture and counters from the first cycle), four-state reset simulation (``make reset-xsim``)
    * - R2
      - Register accesses to gated regions act on a stopped clock, a log read returns a stale entry, and the first symbol after idle is lost when the gate wakes from a registered idle flag.
      - high
@@ -74,7 +74,7 @@ Faults of the first review
      - Equal trunks to the partition clock pins do not give equal arrival at the port registers, so a hub-to-lane bank path fails in flat timing while both partitions pass.
      - medium
      - One common insertion target from clock pin to port registers for every partition, the top balanced to it, ``axi_clk`` built to the ``core_clk`` arrival at the crossing registers, and the hub's clock pin at the middle of its north edge.
-     - flat timing script across the levels, and each partition's measured insertion delay against the target
+     - flat timing across the levels (``make flat-timing``), which also measures each partition's insertion delay against the target. It has run only on placed databases so far and is listed as open in the pending list
 
 Cases of the second reading
 ---------------------------
