@@ -61,3 +61,25 @@ One row per run that reached a stage worth recording. WNS and TNS are setup figu
      -
      - 5,058
      - 1,366
+   * - r03_clock_tree_lane_hub
+     - 2e88cb1
+     - lane
+     - global route
+     - +4.7
+     - 0
+     - -19.8
+     - 0
+     -
+     - 16,422
+     -
+   * - r03_clock_tree_lane_hub
+     - 2e88cb1
+     - hub
+     - global route
+     - -4.6
+     - -4.6
+     - -6.8
+     - 0
+     -
+     - 15,504
+     -
