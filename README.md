@@ -4,14 +4,16 @@ Tatting-BERT is the four-lane DisplayPort 8b/10b compliance and bit-error-rate a
 
 ![top level after placement](doc/images/top_place.png)
 
-The design is not signed off. The figures below come from commit 2e88cb1 and later commits named in the run table (`runs/runs.rst`).
+The design is not signed off. The figures below come from commit 2e88cb1 (flow) and the commits named in the run table (`runs/runs.rst`).
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
 | core clock | 1.125 GHz, SS 0.63 V 100 C | placed WNS +17.2 ps (lane), +27.9 ps (hub), +22.4 ps (top), ideal clocks | r02 |
-| setup and hold with extracted parasitics, flat | met at SS and FF, both modes | not yet measured | |
+| core clock, propagated | as above | after global route: +4.7 ps lane, -4.6 ps hub; FF hold -19.8 ps lane, -6.8 ps hub | r03 |
+| clock insertion at port registers | one common target, 350 ps | 366.4 ps lane, 362.0 ps hub at SS | r03 |
+| setup and hold with extracted parasitics, flat | met at SS and FF, both modes | not yet run on routed levels | `make flat-timing` |
 | readout throughput | 4,000 symbols per 1,000 cycles | 4,000 | bench `test=workload` |
 | lane error to `trig_out` | at most 7 cycles | 4 | bench `test=trigger_latency` |
 | bank read latency | at most 8 cycles, identical for every bank | 4, proved for every bank | `make bank-latency` |
@@ -22,11 +24,13 @@ The design is not signed off. The figures below come from commit 2e88cb1 and lat
 | channels between partitions | at most 12 um | 6.0 um | `make check-floorplan-top` |
 | scan chains | at most 250 flops | 172 lane, 219 hub, 161 top | r02 |
 | static IR drop | 1% in each partition, 2% at the top | not yet measured | |
-| idle standard-cell power | at most 15% of full load | not yet measured | |
+| idle standard-cell power | at most 15% of full load | 31.3% on placed netlists with no top clock tree (estimate) | `make idle-power` |
+| bench coverage | 90% of lines and branches | 100% of lines, 99.0% of branches | `make function-test` |
+| mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | `make function-test` |
 
 ## Status
 
-Open items stand in `signoff/pending` with their figures. Clock tree, routing, GDS and the hand-off views are being added to the flow, and no level has a routed database yet, so the layout, timing and power checks of `signoff` have not run. The four-state reset simulation, the floorplan and scan check, the scan shift simulation and the bank-latency proof pass on the current build.
+Open items stand in `signoff/pending` with their figures. The flow runs every stage from synthesis to GDS and views, but no level has yet completed detailed routing, so the layout, decks, timing and power checks of `signoff` have not run on any level, and `make signoff` has not been run. The twelve bench runs, coverage and mutants pass in `signoff`, and the early constraint checks pass at every level. The four-state reset simulation, the floorplan and scan check, the scan shift simulation and the bank-latency proof pass on the current build. The flat timing and idle-power checks run, and fail on placed databases that have no top-level clock tree.
 
 ## Building and testing
 
@@ -36,8 +40,9 @@ The test command is `make test`. It runs the reference model's tests, the sign-o
 
 | command | what it does |
 |---|---|
-| `make all` | every level through placement, in `build/` |
-| `make LEVEL-STAGE` | one stage of one level (`lane`, `hub`, `top`; `synth`, `floorplan`, `pdn`, `global_place`, `place`) |
+| `make all` | every level through placement, in `build/`; the top's placement needs the partitions' final views |
+| `make LEVEL-STAGE` | one stage of one level (`lane`, `hub`, `top`; `synth`, `floorplan`, `pdn`, `global_place`, `place`, `cts`, `global_route`, `route`, `eco`, `final`, `views`) |
+| `make signoff` | every level to GDS and views, `signoff run` on each, and the own checks |
 | `make reset-xsim` | four-state reset simulation of the top |
 | `make scan-shift-LEVEL` | scan shift simulation through every chain |
 | `make bank-latency` | formal proof of the bank-read latency |
