@@ -20,11 +20,15 @@ if {[llength $srams] != 4} {
 }
 set east_column [expr {$width - $core_margin - $sram_width}]
 set west_column [expr {$east_column - $pin_channel - $sram_width}]
+# Abutted SRAMs put the upper one's lowest pin against the lower one's top
+# edge, where the router left M4 spacing markers, so the upper row stands
+# 0.96 um (20 M4 pitches) higher.
 set bottom [align_up $core_margin 0.048]
+set upper [expr {$bottom + $sram_height + 0.96}]
 place_macro_at [lindex $srams 0] $west_column $bottom MY
-place_macro_at [lindex $srams 1] $west_column [expr {$bottom + $sram_height}] MY
+place_macro_at [lindex $srams 1] $west_column $upper MY
 place_macro_at [lindex $srams 2] $east_column $bottom R0
-place_macro_at [lindex $srams 3] $east_column [expr {$bottom + $sram_height}] R0
+place_macro_at [lindex $srams 3] $east_column $upper R0
 
 # pins on the hub-facing edge
 set middle [expr {$height / 2}]
