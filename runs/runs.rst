@@ -83,3 +83,14 @@ One row per run that reached a stage worth recording. WNS and TNS are setup figu
      -
      - 15,504
      -
+   * - r04_lane_detailed_route
+     - 2e88cb1
+     - lane
+     - detailed route
+     - +18.1
+     - 0
+     - -22.7
+     - 0
+     - 2
+     - 16,422
+     -
