@@ -49,15 +49,9 @@ foreach inst [$block getInsts] {
 # clock tree
 # SLVT buffers keep the tree below the insertion target; RVT buffers put the
 # lane's registers 150 ps beyond it.
-# The top's registers lie spread along its strips and channels, so its
-# leaf clusters are kept small, or one leaf buffer drives a long wire.
-set cluster_options {}
-if {$level eq "top"} {
-  set cluster_options {-sink_clustering_max_diameter 20 -sink_clustering_size 12}
-}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-  -sink_clustering_enable -repair_clock_nets {*}$cluster_options
+  -sink_clustering_enable -repair_clock_nets
 
 # Nets below a clock net through buffers only, so they carry the same gated
 # clock.

@@ -12,6 +12,7 @@ The design is not signed off. The figures below come from commit 2e88cb1 (flow) 
 |---|---|---|---|
 | core clock | 1.125 GHz, SS 0.63 V 100 C | placed WNS +17.2 ps (lane), +27.9 ps (hub), +22.4 ps (top), ideal clocks | r02 |
 | core clock, propagated | as above | after global route: +4.7 ps lane, -4.6 ps hub; FF hold -19.8 ps lane, -6.8 ps hub | r03 |
+| core clock, routed | as above | lane +18.1 ps at SS, hold -22.7 ps at FF, 2 DRC markers, no ECO | r04 |
 | clock insertion at port registers | one common target, 350 ps | 366.4 ps lane, 362.0 ps hub at SS | r03 |
 | setup and hold with extracted parasitics, flat | met at SS and FF, both modes | not yet run on routed levels | `make flat-timing` |
 | readout throughput | 4,000 symbols per 1,000 cycles | 4,000 | bench `test=workload` |
@@ -30,7 +31,7 @@ The design is not signed off. The figures below come from commit 2e88cb1 (flow) 
 
 ## Status
 
-Open items stand in `signoff/pending` with their figures. The flow runs every stage from synthesis to GDS and views, but no level has yet completed detailed routing, so the layout, decks, timing and power checks of `signoff` have not run on any level, and `make signoff` has not been run. The twelve bench runs, coverage and mutants pass in `signoff`, and the early constraint checks pass at every level. The four-state reset simulation, the floorplan and scan check, the scan shift simulation and the bank-latency proof pass on the current build. The flat timing and idle-power checks run, and fail on placed databases that have no top-level clock tree.
+Open items stand in `signoff/pending` with their figures. The flow has a script for every stage from synthesis to GDS and views. The lane has been routed once (r04: +18.1 ps setup at SS, -22.7 ps hold at FF, two M4 spacing markers at the SRAM abutment, since fixed in the floorplan but not yet rerouted), and the ECO stage crashed on that database, so no level has a final database, GDS or views yet. The layout, decks, timing and power checks of `signoff` have not run on any level, and `make signoff` has not been run. The twelve bench runs, coverage and mutants pass in `signoff`, and the early constraint checks pass at every level. The four-state reset simulation, the floorplan and scan check, the scan shift simulation and the bank-latency proof pass on the current build. The flat timing and idle-power checks run, and fail on placed databases that have no top-level clock tree.
 
 ## Building and testing
 
