@@ -142,9 +142,9 @@ Every enabled checker of the lane's mode hunts in parallel. The first one to loc
      - raw
      - the committed 80-bit pattern
 
-The bit stream of a lane is the sequence of its symbol bits in received order: all ten bits of each raw word in raw mode, and the eight bits of each decoded data byte, bit 0 first, in decoded mode. ``LANE_CTRL.invert`` inverts every bit before the checkers.
+The bit stream of a lane is the sequence of its symbol bits in received order: all ten bits of each raw word in raw mode, and the eight bits of each decoded data byte, bit 0 first, in decoded mode. ``LANE_CTRL.invert`` inverts every bit before the checkers. The lane field carries the word as received, before inversion.
 
-PRBS checkers use the Fibonacci form. The state holds the last r bits of the stream, the newest bit in register 1 and the oldest in register r, and the next bit is the XOR of the registers named by the polynomial's terms (for PRBS7, registers 7 and 6). Each valid symbol advances the state by n bits (n = 10 raw, 8 decoded) with the n-th power of the transition matrix. While hunting, the state is loaded from the received bits and each symbol is compared with the prediction from the previous state. A checker locks after ``LOCK_RUN`` consecutive symbols with no mismatch, provided that its state is not all zeros. After lock the state advances on its own prediction and is no longer loaded from the received bits.
+PRBS checkers use the Fibonacci form. The state holds the last r bits of the stream, the newest bit in register 1 and the oldest in register r, and the next bit is the XOR of the registers named by the polynomial's terms (for PRBS7, registers 7 and 6). Each valid symbol advances the state by n bits (n = 10 raw, 8 decoded) with the n-th power of the transition matrix. While hunting, the state is loaded from the received bits and each symbol is compared with the prediction from the previous state. A checker locks after ``LOCK_RUN`` consecutive symbols with no mismatch, provided that its state is not all zeros. A restart of the hunt clears the state, so the first ceil(r/n) symbols after it cannot match and lock comes that much later. After lock the state advances on its own prediction and is no longer loaded from the received bits.
 
 The DP scrambler checker predicts the scrambler's output for a data byte of zero. K symbols are not compared and not counted, but advance the scrambler by eight bits, except SR (K28.0), which loads the scrambler with FFFFh. The checker locks after ``LOCK_RUN`` consecutive data symbols with no mismatch and a nonzero state. The scrambler's output bit is register 16 of its Galois form, and byte bit 0 is scrambled first.
 
