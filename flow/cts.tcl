@@ -164,7 +164,7 @@ dict for {inst net} $sram_clocks {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] sram_clock_$sram_count]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set sram_net [odb::dbNet_create $block sram_clock_$sram_count]
+  set sram_net [odb::dbNet_create $block sram_clocked_$sram_count]
   [$buffer findITerm Y] connect $sram_net
   $term connect $sram_net
   set clock_pin [get_pins -of_objects $cell -filter "name == clk"]
@@ -308,7 +308,7 @@ if {[llength $partitions]} {
     set leaf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] [$inst getName]_clock]
     $leaf setLocation [$box xCenter] [$box yCenter]
     $leaf setPlacementStatus PLACED
-    set net [odb::dbNet_create $block [$inst getName]_clock]
+    set net [odb::dbNet_create $block [$inst getName]_clocked]
     [$leaf findITerm A] connect $trunk
     [$leaf findITerm Y] connect $net
     $term connect $net
