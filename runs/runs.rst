@@ -94,3 +94,14 @@ One row per run that reached a stage worth recording. WNS and TNS are setup figu
      - 2
      - 16,422
      -
+   * - r05_top_global_route
+     - 4828790
+     - top
+     - global route, stopped
+     - -227
+     -
+     - +0.4
+     - 29,650
+     -
+     - 5,058
+     -
