@@ -1,5 +1,4 @@
 BUILD ?= build
-THREADS ?= 4
 LEVEL ?= lane
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 
@@ -11,7 +10,7 @@ export GATE_MIN_FLOPS := 4
 export CLOCK_PERIOD := 888.889
 
 # every stage
-export PLATFORM_DIR THREADS
+export PLATFORM_DIR
 export FLOW_DIR := flow
 export SRAMS := fakeram_256x64 fakeram_256x128
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
@@ -21,6 +20,11 @@ STAGES := synth floorplan pdn global_place place cts global_route route eco fina
 
 # clock tree
 export CLOCK_INSERTION := 350
+
+# Routes repeat exactly only at a fixed thread count, so each level has its own.
+threads_lane := 4
+threads_hub := 8
+threads_top := 4
 
 design_lane := bert_lane
 design_hub := bert_hub
@@ -34,16 +38,23 @@ blackboxes_top := bert_lane bert_hub
 
 utilization_lane := 0.54
 utilization_hub := 0.52
-utilization_top := 0.50
+utilization_top := 0.35
 
 sdc_lane ?= constraints/bert_lane.func.sdc
 sdc_hub ?= constraints/bert_hub.func.sdc
 sdc_top ?= constraints/bert_top.func.sdc
 
+# The top is floorplanned and placed on the partitions' placed abstracts and
+# carried from its clock tree on their routed views. Both have the same LEF,
+# since pins and blockages are fixed at the partitions' floorplans.
 views_lane :=
 views_hub :=
 views_top = $(foreach name,lane hub,$(BUILD)/$(name)/views/$(design_$(name)).lef \
   $(foreach corner,SS FF,$(BUILD)/$(name)/views/$(design_$(name))_$(corner).lib))
+front_views_lane :=
+front_views_hub :=
+front_views_top = $(foreach name,lane hub,$(BUILD)/$(name)/abstract/$(design_$(name)).lef \
+  $(BUILD)/$(name)/abstract/$(design_$(name)).lib)
 gds_top = $(BUILD)/lane/final.gds $(BUILD)/hub/final.gds
 
 setup_scripts := flow/setup.tcl flow/platform.tcl
@@ -53,7 +64,7 @@ platform_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 # Each run records its time and peak memory beside its log.
 run = @/usr/bin/time -f "%e s, %M kB peak" -o $(BUILD)/$(1)/$(2).time
-openroad = openroad -no_init -exit -threads $(THREADS)
+openroad = openroad -no_init -exit
 
 .PHONY: all help clean ci-place $(STAGES) $(LEVELS) FORCE
 .SECONDARY:
@@ -65,7 +76,7 @@ help:
 	@echo "make <stage> LEVEL=<level>  the same"
 	@echo "make <level>                the level through placement"
 	@echo "make ci-place               lane through global placement, with its checks"
-	@echo "BUILD=$(BUILD) THREADS=$(THREADS)"
+	@echo "BUILD=$(BUILD); threads: lane $(threads_lane), hub $(threads_hub), top $(threads_top)"
 
 $(STAGES): %: $(LEVEL)-%
 
@@ -87,7 +98,7 @@ $(BUILD)/$(1)/$(2).hash: $(3) FORCE | $(BUILD)/.folder
 endef
 
 define level_rules
-$(1)_env = LEVEL=$(1) DESIGN=$(design_$(1)) OUT_DIR=$(BUILD)/$(1) SDC=$(sdc_$(1)) \
+$(1)_env = THREADS=$(threads_$(1)) LEVEL=$(1) DESIGN=$(design_$(1)) OUT_DIR=$(BUILD)/$(1) SDC=$(sdc_$(1)) \
   UTILIZATION=$(utilization_$(1)) \
   PARTITION_LEFS="$(filter %.lef,$(views_$(1)))" PARTITION_LIBS="$(filter %.lib,$(views_$(1)))"
 
@@ -96,6 +107,8 @@ $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
 $(1)-pdn: $(BUILD)/$(1)/pdn.odb
 $(1)-global_place: $(BUILD)/$(1)/global_place.odb
 $(1)-place: $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/place.png
+$(1)-abstract: $(BUILD)/$(1)/abstract/$(design_$(1)).lib
+$(1)_front_env = PARTITION_LEFS="$(filter %.lef,$(front_views_$(1)))" PARTITION_LIBS="$(filter %.lib,$(front_views_$(1)))"
 
 $(eval $(call stamp,$(1),synth,flow/synth.tcl flow/platform.tcl $(rtl_$(1)),$(VT_LIST) $(FLOP_VT) $(SLVT_LIMIT) $(DONT_USE) $(GATE_MIN_FLOPS) $(CLOCK_PERIOD)))
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
@@ -103,33 +116,41 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
 	$(call run,$(1),synth) env RTL_FILES="$(rtl_$(1))" BLACKBOXES="$(blackboxes_$(1))" $$($(1)_env) \
 	  yosys -q -l $(BUILD)/$(1)/synth.log -c flow/synth.tcl
 
-$(eval $(call stamp,$(1),floorplan,$(BUILD)/$(1)/synth.v $(sdc_$(1)) $(views_$(1)) $(setup_scripts) flow/floorplan.tcl flow/floorplan_$(1).tcl flow/outline.tcl flow/pins.tcl flow/grid.tcl flow/scan_swap.tcl,$(utilization_$(1)) $(DONT_USE)))
+$(eval $(call stamp,$(1),floorplan,$(BUILD)/$(1)/synth.v $(sdc_$(1)) $(front_views_$(1)) $(setup_scripts) flow/floorplan.tcl flow/floorplan_$(1).tcl flow/outline.tcl flow/pins.tcl flow/grid.tcl flow/scan_swap.tcl,$(utilization_$(1)) $(DONT_USE)))
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.hash
 	@echo "== $(1) floorplan"
-	$(call run,$(1),floorplan) env NETLIST=$(BUILD)/$(1)/synth.v $$($(1)_env) \
+	$(call run,$(1),floorplan) env NETLIST=$(BUILD)/$(1)/synth.v $$($(1)_env) $$($(1)_front_env) \
 	  $(openroad) -log $(BUILD)/$(1)/floorplan.log flow/floorplan.tcl
 
-$(eval $(call stamp,$(1),pdn,$(BUILD)/$(1)/floorplan.odb $(views_$(1)) $(setup_scripts) flow/pdn.tcl flow/pdn_top.tcl flow/grid.tcl))
+$(eval $(call stamp,$(1),pdn,$(BUILD)/$(1)/floorplan.odb $(front_views_$(1)) $(setup_scripts) flow/pdn.tcl flow/pdn_top.tcl flow/grid.tcl))
 $(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.hash
 	@echo "== $(1) pdn"
-	$(call run,$(1),pdn) env IN_DB=$(BUILD)/$(1)/floorplan.odb $$($(1)_env) \
+	$(call run,$(1),pdn) env IN_DB=$(BUILD)/$(1)/floorplan.odb $$($(1)_env) $$($(1)_front_env) \
 	  $(openroad) -log $(BUILD)/$(1)/pdn.log flow/pdn.tcl
 
-$(eval $(call stamp,$(1),global_place,$(BUILD)/$(1)/pdn.odb $(sdc_$(1)) $(views_$(1)) $(setup_scripts) flow/global_place.tcl flow/scan_stitch.tcl,$(DONT_USE)))
+$(eval $(call stamp,$(1),global_place,$(BUILD)/$(1)/pdn.odb $(sdc_$(1)) $(front_views_$(1)) $(setup_scripts) flow/global_place.tcl flow/scan_stitch.tcl,$(DONT_USE)))
 $(BUILD)/$(1)/global_place.odb: $(BUILD)/$(1)/global_place.hash
 	@echo "== $(1) global_place"
-	$(call run,$(1),global_place) env IN_DB=$(BUILD)/$(1)/pdn.odb $$($(1)_env) \
+	$(call run,$(1),global_place) env IN_DB=$(BUILD)/$(1)/pdn.odb $$($(1)_env) $$($(1)_front_env) \
 	  $(openroad) -log $(BUILD)/$(1)/global_place.log flow/global_place.tcl
 
-$(eval $(call stamp,$(1),place,$(BUILD)/$(1)/global_place.odb $(sdc_$(1)) $(views_$(1)) $(setup_scripts) flow/place.tcl,$(DONT_USE)))
+$(eval $(call stamp,$(1),place,$(BUILD)/$(1)/global_place.odb $(sdc_$(1)) $(front_views_$(1)) $(setup_scripts) flow/place.tcl,$(DONT_USE)))
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.hash
 	@echo "== $(1) place"
-	$(call run,$(1),place) env IN_DB=$(BUILD)/$(1)/global_place.odb $$($(1)_env) \
+	$(call run,$(1),place) env IN_DB=$(BUILD)/$(1)/global_place.odb $$($(1)_env) $$($(1)_front_env) \
 	  $(openroad) -log $(BUILD)/$(1)/place.log flow/place.tcl
 
 $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb flow/layout_image.py
 	@klayout -zz -r flow/layout_image.py -rd def_file=$(BUILD)/$(1)/place.def -rd image=$$@ \
-	  -rd lef_files="$(platform_lefs) $(filter %.lef,$(views_$(1)))"
+	  -rd lef_files="$(platform_lefs) $(filter %.lef,$(front_views_$(1)))"
+
+$(BUILD)/$(1)/abstract/$(design_$(1)).lib: $(BUILD)/$(1)/place.odb flow/abstract.tcl $(setup_scripts) $(sdc_$(1))
+	@echo "== $(1) abstract"
+	@mkdir -p $(BUILD)/$(1)/abstract
+	$(call run,$(1),abstract) env IN_DB=$(BUILD)/$(1)/place.odb $$($(1)_env) \
+	  $(openroad) -log $(BUILD)/$(1)/abstract.log flow/abstract.tcl
+
+$(BUILD)/$(1)/abstract/$(design_$(1)).lef: $(BUILD)/$(1)/abstract/$(design_$(1)).lib
 endef
 
 $(foreach name,$(LEVELS),$(eval $(call level_rules,$(name))))
@@ -145,25 +166,25 @@ $(1)-eco: $(BUILD)/$(1)/eco.odb
 $(1)-final: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png
 $(1)-views: $(foreach corner,SS TT FF,$(BUILD)/$(1)/views/$(design_$(1))_$(corner).lib)
 
-$(eval $(call stamp,$(1),cts,$(BUILD)/$(1)/place.odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/cts.tcl,$(CLOCK_INSERTION)))
+$(eval $(call stamp,$(1),cts,$(BUILD)/$(1)/place.odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/cts.tcl,$(CLOCK_INSERTION) $(threads_$(1))))
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash
 	@echo "== $(1) cts"
 	$(call run,$(1),cts) env IN_DB=$(BUILD)/$(1)/place.odb $$($(1)_env) \
 	  $(openroad) -log $(BUILD)/$(1)/cts.log flow/cts.tcl
 
-$(eval $(call stamp,$(1),global_route,$(BUILD)/$(1)/cts.odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/global_route.tcl))
+$(eval $(call stamp,$(1),global_route,$(BUILD)/$(1)/cts.odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/global_route.tcl,$(threads_$(1))))
 $(BUILD)/$(1)/global_route.odb: $(BUILD)/$(1)/global_route.hash
 	@echo "== $(1) global_route"
 	$(call run,$(1),global_route) env IN_DB=$(BUILD)/$(1)/cts.odb $$($(1)_env) \
 	  $(openroad) -log $(BUILD)/$(1)/global_route.log flow/global_route.tcl
 
-$(eval $(call stamp,$(1),route,$(BUILD)/$(1)/global_route.odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/detail_route.tcl))
+$(eval $(call stamp,$(1),route,$(BUILD)/$(1)/global_route.odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/detail_route.tcl,$(threads_$(1))))
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash
 	@echo "== $(1) route"
 	$(call run,$(1),route) env IN_DB=$(BUILD)/$(1)/global_route.odb $$($(1)_env) \
 	  $(openroad) -log $(BUILD)/$(1)/route.log flow/detail_route.tcl
 
-$(eval $(call stamp,$(1),eco,$(BUILD)/$(1)/route.odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/eco.tcl))
+$(eval $(call stamp,$(1),eco,$(BUILD)/$(1)/route.odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/eco.tcl,$(threads_$(1))))
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
 	@echo "== $(1) eco"
 	$(call run,$(1),eco) env IN_DB=$(BUILD)/$(1)/route.odb IN_SPEF=$(BUILD)/$(1)/route.spef $$($(1)_env) \
@@ -199,6 +220,16 @@ $(BUILD)/$(1)/views/$(design_$(1)).lef: $(BUILD)/$(1)/views/$(design_$(1))_SS.li
 endef
 
 $(foreach name,$(LEVELS),$(eval $(call back_rules,$(name))))
+
+# The top's database holds the partitions' placed abstracts, so their routed
+# views must have the same LEF.
+$(BUILD)/top/cts.hash: $(BUILD)/top/abstracts_match
+$(BUILD)/top/abstracts_match: $(views_top) $(front_views_top)
+	@for name in lane hub; do \
+	  cmp $(BUILD)/$$name/abstract/bert_$$name.lef $(BUILD)/$$name/views/bert_$$name.lef \
+	    || { echo "bert_$$name: routed LEF differs from the placed abstract"; exit 1; }; \
+	done
+	@touch $@
 
 .PHONY: signoff signoff-lane signoff-hub signoff-top
 signoff-lane signoff-hub: signoff-%: $(BUILD)/%/final.gds $(BUILD)/%/views/bert_%_TT.lib
@@ -246,11 +277,11 @@ ci: model-test function-test ci-place ci-floorplan ci-early
 check-floorplan-%: $(BUILD)/%/place.odb
 	env LEVEL=$* DB=$< UTILIZATION=$(utilization_$*) openroad -no_init -exit scripts/check_floorplan.tcl
 
-scan-shift-lane scan-shift-hub: scan-shift-%: $(BUILD)/%/place.odb
+scan-shift-lane scan-shift-hub: scan-shift-%: $(BUILD)/%/final.odb
 	env LEVEL=$* DB=$< CHECKS_DIR=$(CHECKS) bash scripts/scan_shift_sim.sh
 
-scan-shift-top: $(BUILD)/top/place.odb $(BUILD)/lane/place.odb $(BUILD)/hub/place.odb
-	env LEVEL=top DB=$< PARTITION_DBS="$(BUILD)/lane/place.odb $(BUILD)/hub/place.odb" \
+scan-shift-top: $(BUILD)/top/final.odb $(BUILD)/lane/final.odb $(BUILD)/hub/final.odb
+	env LEVEL=top DB=$< PARTITION_DBS="$(BUILD)/lane/final.odb $(BUILD)/hub/final.odb" \
 	  CHECKS_DIR=$(CHECKS) bash scripts/scan_shift_sim.sh
 
 reset-xsim:

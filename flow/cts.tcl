@@ -23,8 +23,8 @@ puts "cts: $removed stale port nets removed, $renamed nets renamed"
 
 # SRAM clock pins
 # The tree builder would give the SRAMs a macro tree of their own, clocked
-# apart from their registers, so their clock pins leave the tree here and join
-# a leaf of their own clock's register tree once it is built.
+# apart from their registers, so their clock pins leave the tree here and are
+# driven from their own clock's tree once it is built.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[string match fakeram* [[$inst getMaster] getName]]} {

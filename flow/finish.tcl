@@ -8,8 +8,9 @@ set ::clock_tree_built 1
 read_constraints
 
 # filler cells
-# Fillers carry only the rails, so they go in after routing, in the taps' flavour.
-filler_placement -prefix FILLER_ {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fillers carry only the rails, so they go in after routing. A gap takes the
+# flavour of its neighbours, so every flavour in use is offered.
+filler_placement -prefix FILLER_ [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 check_placement -verbose
 global_connect
 
@@ -40,10 +41,10 @@ stage_reports final
 set covered {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
-    dict incr covered [[$inst getBBox] yMin] [[$inst getBBox] dx]
+    dict incr covered [[$inst getBBox] yMin] [[$inst getBBox] getDX]
   }
 }
-set empty 0
+set empty {}
 set site_width 0
 foreach row [$block getRows] {
   dict incr empty [[$row getBBox] yMin] [[$row getBBox] dx]

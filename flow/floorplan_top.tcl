@@ -59,6 +59,14 @@ foreach {name x y orientation master_width master_height} [list \
 }
 set strip_x [expr {$east_x + $lane_width + $channel_width}]
 
+# top logic keep-out
+# The top's logic stays in the east strip, so that the channels and margins
+# carry only routes, port buffers and the repair and clock buffers along them.
+# A soft blockage keeps the global placer out and lets those buffers in.
+set core [$block getCoreArea]
+set keep_out [odb::dbBlockage_create $block [$core xMin] [$core yMin] [expr {round($strip_x * $dbu)}] [$core yMax]]
+$keep_out setSoft
+
 # PHY lanes on the west edge, lane 0 northmost
 # Lanes 0 and 1 take their words along the north margin, lanes 2 and 3 along
 # the south margin.

@@ -16,6 +16,14 @@ set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
   set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+  foreach blockage [$block getBlockages] {
+    set keep_out [$blockage getBBox]
+    set overlap_x [expr {min([$box xMax], [$keep_out xMax]) - max([$box xMin], [$keep_out xMin])}]
+    set overlap_y [expr {min([$box yMax], [$keep_out yMax]) - max([$box yMin], [$keep_out yMin])}]
+    if {$overlap_x > 0 && $overlap_y > 0} {
+      set row_area [expr {$row_area - double($overlap_x) * $overlap_y / $dbu / $dbu}]
+    }
+  }
 }
 set cell_area 0.0
 foreach inst [$block getInsts] {

@@ -4,8 +4,10 @@ set row_height 0.27
 set site_width 0.054
 
 # channels between partitions and margins at the die edge
+# The top's horizontal routes cross the partitions only in the margins and the
+# channel between the lane rows, so the margins are wider than the channels.
 set channel_width 6.0
-set margin_width 6.0
+set margin_width 10.0
 
 # The core stands one row inside the die, so the outer rails are fully inside
 # the die and get their vias.
