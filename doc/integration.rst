@@ -128,7 +128,7 @@ A partition's output delay is the sum of the three parts outside it (wire, skew 
 Top-level wires
 ~~~~~~~~~~~~~~~
 
-The wire estimates use the first outline of the specification.
+The wire estimates were made on the first outline of the specification. The table gives the outline in use (run r06 of the run table), whose margins are 10 um wide.
 
 .. list-table::
    :header-rows: 1
@@ -139,28 +139,28 @@ The wire estimates use the first outline of the specification.
      - y (um)
    * - ``u_lane0``
      - R0
-     - 6 to 102
-     - 106.5 to 201
+     - 10.0 to 111.4
+     - 110.5 to 205.0
    * - ``u_lane1``
      - MY
-     - 148 to 244
-     - 106.5 to 201
+     - 166.4 to 267.8
+     - 110.5 to 205.0
    * - ``u_lane2``
      - MX
-     - 6 to 102
-     - 6 to 100.5
+     - 10.0 to 111.4
+     - 10.0 to 104.5
    * - ``u_lane3``
      - R180
-     - 148 to 244
-     - 6 to 100.5
+     - 166.4 to 267.8
+     - 10.0 to 104.5
    * - ``u_hub``
      - R0
-     - 108 to 142
-     - 6 to 201
+     - 117.5 to 160.4
+     - 10.0 to 205.0
    * - east strip
      -
-     - 250 to 270
-     - 0 to 207
+     - 273.8 to 288.1
+     - 0 to 215.2
 
 A top-level route costs 50 ps for the buffers at its two ends and 0.9 ps per um of length. The per-um figure comes from a chain of ``BUFx4_ASAP7_75t_R`` repeaters 100 um apart, timed at the slow corner with the platform's M4 resistance and capacitance (20 ohm and 0.19 fF per um) and the 5% derate, which gave 0.93 ps per um. ``BUFx12f_ASAP7_75t_R`` repeaters gave 0.43 ps per um, so the figure holds for any mid-size repeater. These estimates are replaced by the wire delays of the first top-level placement.
 

@@ -160,7 +160,7 @@ Inside a lane the four SRAMs stand in two columns of two against the hub-facing 
 First outline
 ~~~~~~~~~~~~~
 
-The first outline is derived from the cell estimates and the starting utilization, 54% in the lane and 52% in the hub. A lane holds four 16.72 x 42 um SRAMs (2,809 um2) and about 2,100 um2 of cells, which at 54% gives about 96 x 94.5 um. The hub's 34 x 195 um holds its 16.72 x 84 um SRAM and its cells at 52%. With 6 um channels and margins and a 20 um east strip, the die is about 270 x 207 um, an aspect ratio of 1.30:1. Channels never exceed 12 um. The first synthesis put the hub's cells at 15,500 with ``DESKEW_DEPTH`` at 48, so the hub is 42.9 um wide at 52%, and the lane's 16,400 cells give 101.4 x 94.5 um at 54%. The die in use is 279.8 x 207.1 um, an aspect ratio of 1.35:1, with 6 um channels and margins and an east strip of about 10 um (run r02 of the run table).
+The first outline is derived from the cell estimates and the starting utilization, 54% in the lane and 52% in the hub. A lane holds four 16.72 x 42 um SRAMs (2,809 um2) and about 2,100 um2 of cells, which at 54% gives about 96 x 94.5 um. The hub's 34 x 195 um holds its 16.72 x 84 um SRAM and its cells at 52%. With 6 um channels and margins and a 20 um east strip, the die is about 270 x 207 um, an aspect ratio of 1.30:1. Channels never exceed 12 um. The first synthesis put the hub's cells at 15,500 with ``DESKEW_DEPTH`` at 48, so the hub is 42.9 um wide at 52%, and the lane's 16,400 cells give 101.4 x 94.5 um at 54%. The top's first global route overflowed in the 6 um margins (run r05 of the run table), so the margins are now 10 um wide, while the channels stay at 6 um. The top's logic is kept in the east strip by a soft placement blockage over the rest of the core, and the strip is sized for 35% utilization of the synthesized cells, 14.3 um. The die in use is 288.1 x 215.2 um, an aspect ratio of 1.34:1 (run r06).
 
 Power
 -----

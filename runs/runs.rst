@@ -105,3 +105,14 @@ One row per run that reached a stage worth recording. WNS and TNS are setup figu
      -
      - 5,058
      -
+   * - r06_top_strip_placement
+     - 03ca533
+     - top
+     - global route on placed abstracts
+     - (not meaningful)
+     -
+     -
+     - 0
+     -
+     - 6,028
+     - 1,157

@@ -425,7 +425,7 @@ if {$level eq "top"} {
     set north_margin [um [expr {[$die yMax] - max([$lane0 yMax], [$lane1 yMax], [$hub yMax])}]]
     set south_margin [um [expr {min([$lane2 yMin], [$lane3 yMin], [$hub yMin]) - [$die yMin]}]]
     foreach {name width} [list west $west_margin north $north_margin south $south_margin] {
-      report "margin $name" [expr {abs($width - 6.0) <= 0.5}] [format "%.2f um, planned 6 um within 0.5 um" $width]
+      report "margin $name" [expr {abs($width - 10.0) <= 0.5}] [format "%.2f um, planned 10 um within 0.5 um" $width]
     }
     set aspect [expr {double([$die dx]) / [$die dy]}]
     report "aspect" [expr {$aspect >= 1.2 && $aspect <= 1.4}] [format "%.2f, planned about 1.3 (1.2 to 1.4)" $aspect]
