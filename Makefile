@@ -296,11 +296,13 @@ reset-xsim:
 bank-latency:
 	env CHECKS_DIR=$(CHECKS) bash scripts/bank_latency.sh
 
-flat-timing:
+final_views = $(foreach name,$(LEVELS),$(BUILD)/$(name)/views/$(design_$(name))_SS.lib $(BUILD)/$(name)/views/$(design_$(name))_FF.lib)
+
+flat-timing: $(final_views)
 	env LANE_DIR=$(BUILD)/lane HUB_DIR=$(BUILD)/hub TOP_DIR=$(BUILD)/top WORK=$(CHECKS)/flat_timing \
 	  bash scripts/flat_timing.sh
 
-idle-power:
+idle-power: $(final_views)
 	env LANE_DIR=$(BUILD)/lane HUB_DIR=$(BUILD)/hub TOP_DIR=$(BUILD)/top WORK=$(CHECKS)/idle_power \
 	  bash scripts/idle_power.sh
 

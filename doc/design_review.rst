@@ -118,3 +118,23 @@ Cases of the second reading
      - fixed
      - The newest captured word is held back until another word is written or the capture ends, so the last word always carries ``tlast``.
      - ``capture`` (lengths 1,023, 1,024 and 1,025)
+
+Changes found by layout runs
+----------------------------
+
+The change below came from a run, not from a review. It keeps the requirements' channel limit and layer assignment, and it has not yet had the independent review that the requirements ask for a change of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Over a partition the top can route only on M7, which is vertical. With 6 um margins and the top's logic spread over the channels and margins by the placer, 279 top nets crossed the hub from side to side and the top's global route ended with 29,650 overflowed edges (run r05).
+     - high
+     - The margins are 10 um wide and the channels stay at 6 um. A soft placement blockage keeps the top's logic in the east strip, and repair and clock buffers may still stand along the routes.
+     - run r06 (no overflow at global route), ``make check-floorplan-top`` (margins, channels)
