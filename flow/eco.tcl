@@ -58,38 +58,89 @@ proc pin_signatures {block} {
 }
 
 set before [pin_signatures $block]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# global routes
+# Routes loaded from the guides of a routed database miss some pins, and the
+# resizer stops on them with RSZ-0074, so the placement is routed globally
+# afresh. The wires in the database stay as they are.
+remove_fillers
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+global_route -congestion_iterations 100 -congestion_report_file $out/eco_congestion.rpt
+
+# The extracted parasitics stay on every net. Only the nets that the repair
+# changes are estimated again, from their new global routes.
+est::set_parasitics_src global_routing
+global_route -start_incremental
 
 # repair
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5
+# On the routed databases the resizer's setup repair has crashed, so setup is
+# left to the earlier stages and the round repairs hold, and slew and load
+# where they are over their limits.
+if {[lsearch -glob $violations "* slew"] >= 0 || [lsearch -glob $violations "* capacitance"] >= 0} {
+  repair_design
+}
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 10
 
 # Hold repair leaves a few endpoints in each round. Each gets a delay cell in
-# front of its pin while its setup slack allows.
-for {set round 1} {$round <= 3} {incr round} {
-  set mended 0
-  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
-    set pin [$path pin]
-    set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
-    if {$setup < 40.0 || [$pin is_top_level_port]} {
+# front of its pin while its setup slack allows. The endpoints are taken by
+# name first, because the next path search frees the paths that the last one
+# returned, and reading them after it crashed the timer.
+for {set round 1} {$round <= 4} {incr round} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    lappend pins [$path pin]
+  }
+  set endpoints {}
+  foreach pin $pins {
+    if {[$pin is_top_level_port]} {
       continue
     }
-    insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins $pin -buffer_name hold_delay_${round}_$mended \
-      -net_name hold_delayed_${round}_$mended
+    set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
+    if {$setup >= 40.0} {
+      lappend endpoints [get_full_name $pin]
+    } else {
+      puts [format "eco: no delay cell at %s, its setup slack is %.1f ps" [get_full_name $pin] $setup]
+    }
+  }
+  set mended 0
+  foreach name $endpoints {
+    if {[catch {insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins [get_pins $name] \
+           -buffer_name hold_delay_${round}_$mended -net_name hold_delayed_${round}_$mended} message]} {
+      puts "eco: no delay cell at $name: $message"
+      continue
+    }
     incr mended
   }
   puts "eco: round $round put delay cells in front of $mended hold endpoints"
   if {!$mended} {
     break
   }
-  estimate_parasitics -placement
+}
+
+# legalize new and resized cells
+# Every cell that the repair left alone is locked, so that only the new and
+# resized cells move and the routed nets around them keep their pins.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] \
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# Nets whose pins changed lose their wires and are routed again.
+# Nets whose pins changed or moved lose their wires and are routed again.
 set touched 0
 set after [pin_signatures $block]
 dict for {name pins} $after {
@@ -103,8 +154,32 @@ dict for {name pins} $after {
   incr touched
 }
 puts "eco: $touched nets rerouted"
-global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
-detailed_route -output_drc $out/eco_drc.rpt -verbose 1
+global_route -end_incremental -congestion_report_file $out/eco_congestion_final.rpt
+
+# detailed routing
+# On a routed database the router can stop with DRT-1231 on a pin of a net
+# that was not touched. That net loses its wires too and the router runs
+# again. Each of the first three iterations takes about as long as a full
+# route, and the routing stage gained nothing after its fourth, so the round
+# stops after the sixth.
+for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  if {![catch {tee -variable route_log [list detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 6 -verbose 1]} message]} {
+    break
+  }
+  if {![regexp {Pin (\S+) does not have access point} $route_log -> pin_name] || $attempt == 4} {
+    error $message
+  }
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    error $message
+  }
+  set net [$iterm getNet]
+  puts "eco: [$net getName] loses its wires after DRT-1231 at $pin_name"
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 global_connect
 
 write_db $out/eco.odb
