@@ -80,8 +80,72 @@ global_route -start_incremental
 # On the routed databases the resizer's setup repair has crashed, so setup is
 # left to the earlier stages and the round repairs hold, and slew and load
 # where they are over their limits.
-if {[lsearch -glob $violations "* slew"] >= 0 || [lsearch -glob $violations "* capacitance"] >= 0} {
-  repair_design
+# The resizer's repair_design stops with RSZ-0074 on local nets here, so a
+# net over its slew or load limit gets its driver one size up instead.
+proc stronger_master {master} {
+  if {![regexp {^(\w+?)x([0-9]+)(f?)_ASAP7_75t_(\w+)$} [$master getName] -> function strength flavour vt]} {
+    return ""
+  }
+  set best ""
+  foreach library [[ord::get_db] getLibs] {
+    foreach candidate [$library getMasters] {
+      if {![regexp "^${function}x\[0-9\]+f?_ASAP7_75t_${vt}\$" [$candidate getName]]} {
+        continue
+      }
+      if {[$candidate getWidth] <= [$master getWidth]} {
+        continue
+      }
+      set barred 0
+      foreach pattern $::env(DONT_USE) {
+        if {[string match $pattern [$candidate getName]]} {
+          set barred 1
+        }
+      }
+      if {$barred} {
+        continue
+      }
+      if {$best eq "" || [$candidate getWidth] < [$best getWidth]} {
+        set best $candidate
+      }
+    }
+  }
+  return $best
+}
+
+proc limit_violators {check} {
+  tee -quiet -variable report [list report_check_types -max_$check -violators]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set upsized {}
+foreach check {slew capacitance} {
+  foreach pin_name [limit_violators $check] {
+    set net [get_nets -quiet -of_objects [sta::find_pin $pin_name]]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set cell_name [get_full_name [get_cells -of_objects $driver]]
+      set inst [$block findInst [string map {"[" "\\[" "]" "\\]"} $cell_name]]
+      if {$inst eq "NULL" || [lsearch -exact $upsized $cell_name] >= 0} {
+        continue
+      }
+      set master [stronger_master [$inst getMaster]]
+      if {$master eq ""} {
+        puts "eco: no stronger cell for $cell_name ([[$inst getMaster] getName]), over its $check limit"
+        continue
+      }
+      puts "eco: $cell_name from [[$inst getMaster] getName] to [$master getName] for $check at $pin_name"
+      $inst swapMaster $master
+      lappend upsized $cell_name
+    }
+  }
 }
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 10
