@@ -77,9 +77,6 @@ est::set_parasitics_src global_routing
 global_route -start_incremental
 
 # repair
-# On the routed databases the resizer's setup repair has crashed, so setup is
-# left to the earlier stages and the round repairs hold, and slew and load
-# where they are over their limits.
 # The resizer's repair_design stops with RSZ-0074 on local nets here, so a
 # net over its slew or load limit gets its driver one size up instead.
 proc stronger_master {master} {
@@ -146,6 +143,9 @@ foreach check {slew capacitance} {
       lappend upsized $cell_name
     }
   }
+}
+if {[lsearch -glob $violations "setup at *"] >= 0} {
+  repair_timing -setup -setup_margin 5 -max_buffer_percent 2
 }
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 10
