@@ -238,8 +238,11 @@ $(BUILD)/top/abstracts_match: $(views_top) $(front_views_top)
 	@touch $@
 
 .PHONY: signoff signoff-lane signoff-hub signoff-top
-signoff-lane signoff-hub: signoff-%: $(BUILD)/%/final.gds $(BUILD)/%/views/bert_%_TT.lib
-	signoff run signoff/bert_$*.toml -j $(JOBS) --out $(SIGNOFF_OUT)/bert_$*
+signoff-lane: $(BUILD)/lane/final.gds $(BUILD)/lane/views/bert_lane_TT.lib
+	signoff run signoff/bert_lane.toml -j $(JOBS) --out $(SIGNOFF_OUT)/bert_lane
+
+signoff-hub: $(BUILD)/hub/final.gds $(BUILD)/hub/views/bert_hub_TT.lib
+	signoff run signoff/bert_hub.toml -j $(JOBS) --out $(SIGNOFF_OUT)/bert_hub
 
 signoff-top: $(BUILD)/top/final.gds signoff-lane signoff-hub
 	signoff run signoff/bert_top.toml -j $(JOBS) --out $(SIGNOFF_OUT)/bert_top
@@ -306,8 +309,8 @@ idle-power: $(final_views)
 	env LANE_DIR=$(BUILD)/lane HUB_DIR=$(BUILD)/hub TOP_DIR=$(BUILD)/top WORK=$(CHECKS)/idle_power \
 	  bash scripts/idle_power.sh
 
-vt-share: $(addprefix $(BUILD)/,$(addsuffix /synth.v,$(LEVELS)))
-	python3 scripts/vt_share.py $^
+vt-share: $(addprefix $(BUILD)/,$(addsuffix /final.odb,$(LEVELS)))
+	python3 scripts/vt_share.py $(addprefix $(BUILD)/,$(addsuffix /final.v,$(LEVELS)))
 
 selftest: $(BUILD)/lane/place.odb
 	env LEVEL=lane DB=$< CHECKS_DIR=$(CHECKS) bash scripts/check_floorplan_selftest.sh

@@ -14,6 +14,10 @@ set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] boundary.sdc]
 
+# The partitions' timing views have no slew limit on their pins, so without
+# this the long register-bus nets reached them at 1.8 ns.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set axi [at_mean_arrival axi_clk]

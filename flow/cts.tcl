@@ -383,7 +383,11 @@ stage_reports cts_tree
 # ps worse than alone. Hold repair may use the platform's delay cells, which
 # the weak-cell rule of synthesis keeps out otherwise.
 repair_design
-repair_timing -setup -setup_margin 10
+
+# The top keeps the repeaters of its long nets, which setup repair would take
+# out and leave far over the slew limit.
+set keep_repeaters [expr {$level eq "top" ? "-skip_buffer_removal" : ""}]
+repair_timing -setup -setup_margin 10 {*}$keep_repeaters
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 30
 detailed_placement

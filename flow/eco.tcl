@@ -153,7 +153,8 @@ repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 10
 # Hold repair leaves a few endpoints in each round. Each gets a delay cell in
 # front of its pin while its setup slack allows. The endpoints are taken by
 # name first, because the next path search frees the paths that the last one
-# returned, and reading them after it crashed the timer.
+# returned, and reading them after it crashed the timer. The delay cell adds
+# about 72 ps at the slow corner, so the setup slack must cover that.
 for {set round 1} {$round <= 4} {incr round} {
   set pins {}
   foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
@@ -165,7 +166,7 @@ for {set round 1} {$round <= 4} {incr round} {
       continue
     }
     set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
-    if {$setup >= 40.0} {
+    if {$setup >= 90.0} {
       lappend endpoints [get_full_name $pin]
     } else {
       puts [format "eco: no delay cell at %s, its setup slack is %.1f ps" [get_full_name $pin] $setup]

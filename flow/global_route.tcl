@@ -17,7 +17,11 @@ global_route -congestion_iterations 100 -congestion_report_file $out/global_rout
 estimate_parasitics -global_routing
 stage_reports global_route_before_repair
 repair_design
-repair_timing -setup -setup_margin 10
+
+# The top keeps the repeaters of its long nets, which setup repair would take
+# out and leave far over the slew limit.
+set keep_repeaters [expr {$level eq "top" ? "-skip_buffer_removal" : ""}]
+repair_timing -setup -setup_margin 10 {*}$keep_repeaters
 repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 30
 
 # The repairs moved and added cells, so their nets are routed again.

@@ -22,8 +22,11 @@ proc repair_electrical {args} {
 }
 
 # electrical and timing repair
+# The top keeps the repeaters of its long nets, which setup repair would take
+# out and leave far over the slew limit.
+set keep_repeaters [expr {$level eq "top" ? "-skip_buffer_removal" : ""}]
 repair_electrical buffer_ports repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 10 {*}$keep_repeaters
 
 # legal placement
 # Legalizing moves cells near macros and crowded pin rows, so slews and timing
@@ -31,7 +34,7 @@ repair_timing -setup -setup_margin 10
 detailed_placement
 estimate_parasitics -placement
 repair_electrical repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 10 {*}$keep_repeaters
 detailed_placement
 optimize_mirroring
 check_placement -verbose

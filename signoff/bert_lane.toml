@@ -18,6 +18,11 @@ sdc = ["constraints/bert_lane.shift.sdc"]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
 
+# the bench runs the whole design, so the hub's SRAM needs its model too
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
