@@ -116,3 +116,47 @@ One row per run that reached a stage worth recording. WNS and TNS are setup figu
      -
      - 6,028
      - 1,157
+   * - r08_partitions_routed
+     - 03ca533
+     - lane
+     - detailed route
+     - +10.6
+     - 0
+     - -30.7
+     - 0
+     - 0
+     - 17,022 placed
+     - 2,756
+   * - r08_partitions_routed
+     - b1516c0
+     - lane
+     - ECO and final
+     - -21.2
+     - -119.6
+     - -19.6
+     - 0
+     - 0
+     -
+     -
+   * - r08_partitions_routed
+     - 03ca533
+     - hub
+     - detailed route
+     - -18.8
+     - -23.2
+     - -9.0
+     - 0
+     - 0
+     - 16,762 placed
+     -
+   * - r09_top_trial_routed_views
+     - 6d1c0af
+     - top
+     - global route, trial
+     - -26.6
+     - -55.5
+     - +10.1
+     - 0
+     -
+     -
+     -
