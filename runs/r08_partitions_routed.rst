@@ -1,7 +1,7 @@
 r08: lane and hub routed, ECO stage, first sign-off runs
 ========================================================
 
-Both partitions were carried by ``make`` from placement to detailed route at the flow of commit 03ca533, the lane at 4 threads and the hub at 8. The lane's floorplan had its upper SRAM row lifted by 0.96 um since r04. The lane then went through the ECO stage, fill, GDS and views (commit b1516c0). The hub's ECO was still routing when this record was written, so the hub's figures below come from its routed database, finished without ECO in a scratch folder.
+Both partitions were carried by ``make`` from placement to detailed route at the flow of commit 03ca533, the lane at 4 threads and the hub at 8. The lane's floorplan had its upper SRAM row lifted by 0.96 um since r04. The lane then went through the ECO stage, fill, GDS and views (commit b1516c0). The hub's ECO (commit 093af22) ended with 1,294 DRC markers, so the hub's best database is its detailed route, which was finished without ECO (fill, GDS) in a scratch folder for sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +29,8 @@ Both partitions were carried by ``make`` from placement to detailed route at the
    * - ECO, final
      - -21.2 / -119.6
      - -19.6
-     - (running)
-     -
+     - -31.4 / -243.5 (1,294 DRC markers)
+     - -3.7
 
 Detailed routing took 51 minutes and 8.4 GB for the lane at 4 threads, and 100 minutes and 12.0 GB for the hub at 8 threads. Insertion delay at the port registers at SS was 349 ps in the lane and 356 ps in the hub after routing, against the 350 ps target, with 61 and 53 ps of skew over all registers and the port registers within 29 and 28 ps of their mean.
 
@@ -38,7 +38,7 @@ The ECO stage failed twice before it ran through. The resizer stopped with RSZ-0
 
 On the lane the ECO traded setup for hold. Hold repair put HB2 delay cells in front of twelve register-port inputs whose setup slack was at least 40 ps, but such a cell adds about 72 ps at SS, so ``reg_wdata`` to ``u_regs.request_data`` ended 21.2 ps short of setup. The threshold is now 90 ps (commit 6d1c0af), not yet run. The hold misses that remain are all on input ports (``phy_symbol``, ``phy_valid``, ``reg_wdata``): the input registers are clocked after the mean arrival at the port registers (253 ps against 205 ps at FF in one lane), and the minimum input delay is zero at that mean. The fix belongs in the tree, which should clock the input registers at the mean.
 
-On the hub the ECO's detailed route met DRT-1231 (``Pin u_event_log.queue[2][11]_reg/D does not have access point``) after about 70 minutes, destroyed that net's wires and started again. Its incremental iterations remove few of the violations that the new cells cause in untouched wires (1,722, 1,298 and 1,294 in the first three).
+On the hub the ECO's detailed route met DRT-1231 (``Pin u_event_log.queue[2][11]_reg/D does not have access point``) after about 70 minutes, destroyed that net's wires and started again. Neither attempt's iterations removed the violations that the new cells cause in untouched wires (1,722, 1,298 and 1,294 in the first attempt, 3,016 down to 1,294 in the second), and the stage stopped after its sixth iteration with 1,292 metal spacing markers and 2 shorts, having run 133 minutes in 12.9 GB. The script file was also edited while the stage ran, and OpenROAD, which reads its script as it goes, stopped with an error after writing every output. The ECO's route must rip up the untouched wires that cross new or moved cells before it can serve the hub.
 
 Sign-off of the lane (``signoff run signoff/bert_lane.toml --record``) passed 23 checks, among them equivalence, LVS, DRC, routing, placement, clocks, electrical, crossings, power (27.9 mW) and IR drop (0.33%). It failed these:
 
@@ -62,3 +62,18 @@ Sign-off of the lane (``signoff run signoff/bert_lane.toml --record``) passed 23
      - the bench misses mutants of a single lane instance
 
 The first lane sign-off run (without the hub's SRAM model) also showed that the lane's and hub's benches need both SRAM models, since they run the whole design.
+
+The hub's routed database, finished without ECO, was signed off in a scratch configuration that differs from ``signoff/bert_hub.toml`` only in its database and GDS paths, without the function checks. It passed 20 checks, among them equivalence, LVS, DRC, routing, clocks, crossings, power (12.1 mW) and IR drop (0.44%), and failed two:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - slack
+     - setup -18.8 ps at SS (2 endpoints), hold -13.1 ps at FF (29 endpoints)
+     - the register read multiplexer (``addr_q`` to ``reg_rdata``, an AOI22x1 driving 20 fF), and ``timebase`` inputs to ``u_deskew.word_time``
+   * - electrical
+     - 40 pins over the 320 ps slew limit, worst 387 ps
+     - not repaired, since the ECO did not complete

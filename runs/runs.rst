@@ -160,3 +160,14 @@ One row per run that reached a stage worth recording. WNS and TNS are setup figu
      -
      -
      -
+   * - r08_partitions_routed
+     - 093af22
+     - hub
+     - ECO
+     - -31.4
+     - -243.5
+     - -3.7
+     - 0
+     - 1,294
+     -
+     -

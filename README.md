@@ -11,7 +11,7 @@ The design is not signed off. The figures below name the run of the run table (`
 | target | specification | measured | from |
 |---|---|---|---|
 | core clock, lane | 1.125 GHz, SS 0.63 V 100 C, hold at FF | routed: +10.6 ps setup at SS, -30.7 ps hold at FF; after ECO and sign-off extraction -23.8 ps setup, -10.9 ps hold, 0 DRC markers | r08 |
-| core clock, hub | as above | routed: -18.8 ps setup at SS, -9.0 ps hold at FF, 0 DRC markers; ECO not finished | r08 |
+| core clock, hub | as above | routed: -18.8 ps setup at SS, -13.1 ps hold at FF in sign-off, 0 DRC markers; the ECO left 1,294 markers | r08 |
 | core clock, top | as above | trial global route on the lane's routed views: -26.6 ps setup at SS, +10.1 ps hold at FF, no overflow | r09 |
 | setup and hold with extracted parasitics, flat | met at SS and FF, both modes | -237.6 ps setup and -6.5 ps hold at SS, FF met, on the top's trial clock tree (estimate) | r09 |
 | clock insertion at port registers | one common target, 350 ps | 349 ps lane, 356 ps hub at SS after routing; top registers built to 514 ps after 164 ps at the partition pins | r08, r09 |
@@ -24,15 +24,15 @@ The design is not signed off. The figures below name the run of the run table (`
 | starting utilization | lane 54%, hub 52% | 54.5%, 52.5%; lane 59.2% after routing | r02, r08 |
 | outline | about 1.3:1 | 288.1 x 215.2 um, 1.34:1 | r06 |
 | channels between partitions | at most 12 um | 6.0 um, margins 10.0 um | `make check-floorplan-top` |
-| scan chains | at most 250 flops | 172 lane, 219 hub, 161 top; the lane's 16 chains flush on its final netlist | r02, `make scan-shift-lane` |
-| static IR drop | 1% in each partition, 2% at the top | 0.33% lane | r08 |
+| scan chains | at most 250 flops | 172 lane, 219 hub, 161 top; the lane's 16 and the hub's 24 chains flush on their routed netlists | r02, `make scan-shift-lane` |
+| static IR drop | 1% in each partition, 2% at the top | 0.33% lane, 0.44% hub | r08 |
 | idle standard-cell power | at most 15% of full load | 31.3% on placed netlists (estimate); 8.1% with a gating change held back | r07 |
 | bench coverage | 90% of lines and branches | 100% of lines, 99.0% of branches at the top; 89.6% and 84.0% of the lane's code alone | `make function-test`, r08 |
 | mutants caught | 85%, and 70% in control logic | 26 of 30 and 18 of 20 at the top; 9 of 30 at the lane | `make function-test`, r08 |
 
 ## Status
 
-Open items stand in `signoff/pending` with their figures. The lane has a routed database, ECO, GDS and views from `make`, and its full `signoff run` passes 23 checks (equivalence, LVS, DRC, routing, clocks, electrical, crossings, power and IR drop among them) and fails slack, gate-level simulation, coverage and mutants (r08). The hub is routed with no DRC markers; its ECO stage was still routing when this state was written, so it has no final database from `make` yet, and its sign-off has run only on a database finished from its route in a scratch folder. The top is placed with its logic in the east strip (r06) and has been taken to global route on the partitions' routed views as a trial (r09); it has no routed database yet. `make signoff` has not been run from a clean checkout. RTL freeze is not declared: the idle-power gating change of r07 and the fix of the `bank_read_latency` assertion must go in first.
+Open items stand in `signoff/pending` with their figures. The lane has a routed database, ECO, GDS and views from `make`, and its full `signoff run` passes 23 checks (equivalence, LVS, DRC, routing, clocks, electrical, crossings, power and IR drop among them) and fails slack, gate-level simulation, coverage and mutants (r08). The hub is routed with no DRC markers, but its ECO stage ended with 1,294 spacing markers, so it has no final database from `make`; its routed database, finished without ECO in a scratch folder, passes 20 sign-off checks and fails slack and slew (r08). The top is placed with its logic in the east strip (r06) and has been taken to global route on the partitions' routed views as a trial (r09); it has no routed database yet. `make signoff` has not been run from a clean checkout. RTL freeze is not declared: the idle-power gating change of r07 and the fix of the `bank_read_latency` assertion must go in first.
 
 ## Building and testing
 
