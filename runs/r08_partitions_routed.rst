@@ -77,3 +77,5 @@ The hub's routed database, finished without ECO, was signed off in a scratch con
    * - electrical
      - 40 pins over the 320 ps slew limit, worst 387 ps
      - not repaired, since the ECO did not complete
+
+The hub's function checks (``signoff run signoff/bert_hub.toml --only lock,design,bench,coverage,mutants``) pass the bench and fail coverage (87.3% of lines and 80.1% of branches of the hub's code, among them the capture start and position logic of ``hub_capture``) and mutants (19 of 30, 9 of 20 in control logic). The top's function checks count only the top's own code (100% of lines, 26 of 30 mutants), so the partitions' gaps show only in these runs. The bench needs runs that reach the hub's and lane's uncovered code and catch their mutants.
