@@ -63,3 +63,5 @@ The flat timing script ran on the lane's final netlist and SPEF, the hub's route
      - PASS
 
 The lanes reach their port registers 337.6 to 339.9 ps after their clock pins, just outside the 350 +- 10 ps target, and the top's partition clock pins spread over 14.0 ps against 5.
+
+The idle-power script ran on the same inputs. The gate-level bench read out 2,513 words in the workload window and none in the idle window, every pin was annotated, and the standard cells drew 7.02 mW idle against 32.53 mW at full load, a ratio of 21.6% against the 15% limit (estimate, the top's wires from its placement). The placed estimate of r07 was 31.3%; the clock trees raised full load more than idle.

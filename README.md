@@ -26,7 +26,7 @@ The design is not signed off. The figures below name the run of the run table (`
 | channels between partitions | at most 12 um | 6.0 um, margins 10.0 um | `make check-floorplan-top` |
 | scan chains | at most 250 flops | 172 lane, 219 hub, 161 top; the lane's 16 and the hub's 24 chains flush on their routed netlists | r02, `make scan-shift-lane` |
 | static IR drop | 1% in each partition, 2% at the top | 0.33% lane, 0.44% hub | r08 |
-| idle standard-cell power | at most 15% of full load | 31.3% on placed netlists (estimate); 8.1% with a gating change held back | r07 |
+| idle standard-cell power | at most 15% of full load | 21.6% on the routed partitions and the top's trial clock tree (estimate); 8.1% on placed netlists with a gating change held back | r07, r09 |
 | bench coverage | 90% of lines and branches | 100% of lines, 99.0% of branches of the top's code; 89.6% and 84.0% of the lane's; 87.3% and 80.1% of the hub's | `make function-test`, r08 |
 | mutants caught | 85%, and 70% in control logic | 26 of 30 and 18 of 20 at the top; 9 of 30 and 3 of 20 at the lane; 19 of 30 and 9 of 20 at the hub | `make function-test`, r08 |
 
