@@ -14,7 +14,7 @@ Global routing had no overflow, but setup missed by 101.5 ps at SS on the regist
   u_lane2/reg_wdata[22] 586.2  1319.4   slew 1766 ps
   slack                         -101.5
 
-The partitions' timing views set no slew limit on their pins, so neither electrical nor setup repair buffered the nets to them, and setup repair had taken out repeaters (RSZ-0059, 9 removed). A design-wide 320 ps limit in the top's constraints made repair buffer 194 nets, and setup came to -12.9 ps. Setup repair at the top now also keeps its repeaters (``-skip_buffer_removal``), which left -26.6 ps and some partition pins still at 590 to 670 ps of slew after the incremental global route. Those nets need repeaters along their routed length, which the next run must give them (a wire-length limit for the top's repair, or repeaters placed along the margins). The trial's detailed route was stopped to leave the cores to the sign-off runs, so the top has no routed database yet.
+The partitions' timing views set no slew limit on their pins, so neither electrical nor setup repair buffered the nets to them, and setup repair had taken out repeaters (RSZ-0059, 9 removed). A design-wide 320 ps limit in the top's constraints made repair buffer 194 nets, and setup came to -12.9 ps. Setup repair at the top now also keeps its repeaters (``-skip_buffer_removal``), which left -26.6 ps and some partition pins still at 590 to 670 ps of slew after the incremental global route. Those nets need repeaters along their routed length, which the next run must give them (a wire-length limit for the top's repair, or repeaters placed along the margins). A first detailed route of the trial was stopped to leave the cores to the sign-off runs, and a second one, on the global route with the kept repeaters, ran through (below).
 
 .. list-table::
    :header-rows: 1
@@ -65,3 +65,26 @@ The flat timing script ran on the lane's final netlist and SPEF, the hub's route
 The lanes reach their port registers 337.6 to 339.9 ps after their clock pins, just outside the 350 +- 10 ps target, and the top's partition clock pins spread over 14.0 ps against 5.
 
 The idle-power script ran on the same inputs. The gate-level bench read out 2,513 words in the workload window and none in the idle window, every pin was annotated, and the standard cells drew 7.02 mW idle against 32.53 mW at full load, a ratio of 21.6% against the 15% limit (estimate, the top's wires from its placement). The placed estimate of r07 was 31.3%; the clock trees raised full load more than idle.
+
+The trial's detailed route took 42 minutes and 10.2 GB at 4 threads and ended with no DRC markers, at +5.7 ps setup and -10.1 ps hold at SS and -2.5 ps hold at FF, with its own extraction. The extracted clock came out faster than the flow's estimate: the top's core_clk registers moved from a mean of 547 ps at global route to 469 ps, with 57 ps of skew and the port registers within 36 ps of their mean. The picture is ``doc/images/top_route_trial.png``. The trial was finished (fill) and its views written, and flat timing ran again, now with extracted parasitics at every level (the hub's before its ECO):
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup WNS (ps)
+     - hold WNS (ps)
+   * - func SS
+     - -116.9 (``reg_wdata[2]`` to ``u_lane2``)
+     - -9.0
+   * - func FF
+     - +178.0
+     - -2.5
+   * - shift SS
+     - +325.5
+     - -9.0
+   * - shift FF
+     - +362.8
+     - -2.5
+
+The insertion items fail too: the top's port registers sit 327.5 ps after the partition clock pins (350 +- 10 ps), the partition clock pins spread over 28.2 ps, and the lanes reach their port registers 337 to 340 ps after their pins. The top's clock tree must be built to the extracted arrival, and the register bus to lanes 0 and 2 needs repeaters along its length.

@@ -171,3 +171,14 @@ One row per run that reached a stage worth recording. WNS and TNS are setup figu
      - 1,294
      -
      -
+   * - r09_top_trial_routed_views
+     - 6d1c0af
+     - top
+     - detailed route, trial
+     - +5.7
+     - 0
+     - -2.5
+     - 0
+     - 0
+     -
+     -

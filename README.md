@@ -12,8 +12,8 @@ The design is not signed off. The figures below name the run of the run table (`
 |---|---|---|---|
 | core clock, lane | 1.125 GHz, SS 0.63 V 100 C, hold at FF | routed: +10.6 ps setup at SS, -30.7 ps hold at FF; after ECO and sign-off extraction -23.8 ps setup, -10.9 ps hold, 0 DRC markers | r08 |
 | core clock, hub | as above | routed: -18.8 ps setup at SS, -13.1 ps hold at FF in sign-off, 0 DRC markers; the ECO left 1,294 markers | r08 |
-| core clock, top | as above | trial global route on the lane's routed views: -26.6 ps setup at SS, +10.1 ps hold at FF, no overflow | r09 |
-| setup and hold with extracted parasitics, flat | met at SS and FF, both modes | -237.6 ps setup and -6.5 ps hold at SS, FF met, on the top's trial clock tree (estimate) | r09 |
+| core clock, top | as above | trial route on the partitions' routed views: +5.7 ps setup and -10.1 ps hold at SS, -2.5 ps hold at FF, 0 DRC markers | r09 |
+| setup and hold with extracted parasitics, flat | met at SS and FF, both modes | -116.9 ps setup and -9.0 ps hold at SS, -2.5 ps hold at FF, on the top's trial route and the hub before its ECO | r09 |
 | clock insertion at port registers | one common target, 350 ps | 349 ps lane, 356 ps hub at SS after routing; top registers built to 514 ps after 164 ps at the partition pins | r08, r09 |
 | port registers from their mean | 44 ps (5% of the period) | 29 ps lane, 28 ps hub, 21 ps top (trial) | r08, r09 |
 | readout throughput | 4,000 symbols per 1,000 cycles | 4,000 | bench `test=workload` |
@@ -32,7 +32,7 @@ The design is not signed off. The figures below name the run of the run table (`
 
 ## Status
 
-Open items stand in `signoff/pending` with their figures. The lane has a routed database, ECO, GDS and views from `make`, and its full `signoff run` passes 23 checks (equivalence, LVS, DRC, routing, clocks, electrical, crossings, power and IR drop among them) and fails slack, gate-level simulation, coverage and mutants (r08). The hub is routed with no DRC markers, but its ECO stage ended with 1,294 spacing markers, so it has no final database from `make`; its routed database, finished without ECO in a scratch folder, passes 20 sign-off checks and fails slack and slew (r08). The top is placed with its logic in the east strip (r06) and has been taken to global route on the partitions' routed views as a trial (r09); it has no routed database yet. `make signoff` has not been run from a clean checkout. RTL freeze is not declared: the idle-power gating change of r07 and the fix of the `bank_read_latency` assertion must go in first.
+Open items stand in `signoff/pending` with their figures. The lane has a routed database, ECO, GDS and views from `make`, and its full `signoff run` passes 23 checks (equivalence, LVS, DRC, routing, clocks, electrical, crossings, power and IR drop among them) and fails slack, gate-level simulation, coverage and mutants (r08). The hub is routed with no DRC markers, but its ECO stage ended with 1,294 spacing markers, so it has no final database from `make`; its routed database, finished without ECO in a scratch folder, passes 20 sign-off checks and fails slack and slew (r08). The top is placed with its logic in the east strip (r06) and was routed once as a trial outside `make` on the partitions' routed views, with no DRC markers (r09); it has no routed database, GDS or sign-off run from `make` yet. `make signoff` has not been run from a clean checkout. RTL freeze is not declared: the idle-power gating change of r07 and the fix of the `bank_read_latency` assertion must go in first.
 
 ## Building and testing
 
@@ -56,4 +56,4 @@ Each stage writes a database in `build/LEVEL/` and reruns only when the content 
 
 The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, the review of the plan in `doc/design_review.rst`, and the port budgets, pin orders and hand-off views in `doc/integration.rst`.
 
-Layout pictures of each level are in `doc/images/`: the lane after ECO and fill (`lane_final.png`, r08), the hub after detailed routing (`hub_route.png`, r08) and the top after placement (`top_place.png`, r06).
+Layout pictures of each level are in `doc/images/`: the lane after ECO and fill (`lane_final.png`, r08), the hub after detailed routing (`hub_route.png`, r08) the top after placement (`top_place.png`, r06) and the top's trial route (`top_route_trial.png`, r09).
