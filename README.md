@@ -56,4 +56,4 @@ Each stage writes a database in `build/LEVEL/` and reruns only when the content 
 
 The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, the review of the plan in `doc/design_review.rst`, and the port budgets, pin orders and hand-off views in `doc/integration.rst`.
 
-Layout pictures of each level are in `doc/images/`: the lane after ECO and fill (`lane_final.png`, r08), the hub after detailed routing (`hub_route.png`, r08) the top after placement (`top_place.png`, r06) and the top's trial route (`top_route_trial.png`, r09).
+Layout pictures of each level are in `doc/images/`: the lane after ECO and fill (`lane_final.png`, r08), the hub after detailed routing (`hub_route.png`, r08), the top after placement (`top_place.png`, r06) and the top's trial route (`top_route_trial.png`, r09).
