@@ -117,7 +117,7 @@ The top tree starts at ``core_clk`` above the hub. Every partition meets one com
 Clock gating
 ~~~~~~~~~~~~
 
-In each lane a gate high in the tree stops the datapath (decoders, checkers, counters and histogram) while the lane is disabled or has had no valid symbol for ``LANE_IDLE`` cycles, and a second gate stops the bank interface and SRAM clocks while the hub does not hold ``bank_wake``. The hub gates each delay line with its lane, the capture write side while disarmed, the read side while idle and the event log while no event is pending. Leaf gates from synthesis (``ICGx1`` on register enables) come under these. Configuration, clear, snapshot and status registers sit on the ungated clock. A gate opens from the ungated input valid, from a register access to its region decoded a cycle ahead, from reset, and at least two cycles before the first request to a bank. It closes only when no valid symbol is in flight in its pipeline or delay line.
+In each lane a gate high in the tree stops the datapath (decoders, checkers, counters and histogram) while the lane is disabled or has had no valid symbol for ``LANE_IDLE`` cycles, and a second gate stops the bank interface and SRAM clocks while the hub does not hold ``bank_wake``. A third gate stops the lane's configuration, clear, snapshot and status registers between register accesses. The request stage of the lane's register port stays on the ungated clock and opens this gate a cycle before the access acts, and the datapath's event pulses and the snapshot open it too. The hub gates each delay line with its lane, the capture write side while disarmed, the read side while idle and the event log while no event is pending. The hub's capture control, with its counts and flags, runs while capture is armed or requested, while words are unsent and for one edge after each of its pulses, and its registers stay readable while it is stopped. Leaf gates from synthesis (``ICGx1`` on register enables) come under these. The register files of the hub and the top sit on the ungated clock under leaf gates only. A gate opens from the ungated input valid, from a register access to its region decoded a cycle ahead, from reset, and at least two cycles before the first request to a bank. It closes only when no valid symbol is in flight in its pipeline or delay line.
 
 The idle state (lanes idle, capture disarmed, registers polled over AXI4-Lite) must draw at most 15% of the full-load standard-cell power. Full load is the sustained workload: every lane valid every cycle with a locked checker and injected errors, capture armed and streaming out with ``m_axis_tready`` high.
 

@@ -81,9 +81,25 @@ module hub_capture (
   logic [3:0][63:0] bank_data;
   logic             write_clk;
   logic             read_clk;
+  logic             control_enable;
+  logic             control_clk;
+
+  // control clock gate
+  // trigger_q and ready_q go stale while the gate is closed. arming clears the
+  // trigger and no read is due while nothing is unsent, so neither is used stale
+  assign control_enable = core_reset || arm || arm_request || overrun_clear || start_pending || arming || armed || unsent
+                          || word_written || trigger_written || word_dropped || post_pending || bank_wake != 4'h0
+                          || bank_req != 4'h0 || readout_valid || readout_last;
+
+  bert_clock_gate u_control_gate (
+    .clk(core_clk),
+    .enable(control_enable),
+    .scan_en(scan_en),
+    .gated_clk(control_clk)
+  );
 
   // port inputs
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge control_clk) begin
     if (core_reset) begin
       trigger_q <= 1'b0;
       ready_q <= 1'b0;
@@ -112,7 +128,7 @@ module hub_capture (
   // in arming so that the banks wake two cycles before the first write
   assign start = start_pending && arm && !draining;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge control_clk) begin
     if (core_reset) begin
       start_pending <= 1'b0;
       arming <= 1'b0;
@@ -153,7 +169,7 @@ module hub_capture (
   end
 
   // write position
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge control_clk) begin
     if (core_reset || arming) begin
       write_position <= '0;
       fill_bank <= '0;
@@ -165,7 +181,7 @@ module hub_capture (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge control_clk) begin
     if (write) begin
       newest <= write_position;
     end
@@ -173,7 +189,7 @@ module hub_capture (
 
   // counts follow their events by a cycle to keep the write decision off the
   // 32-bit carry chains, so the post count is read with its pending decrement
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge control_clk) begin
     if (core_reset) begin
       word_written <= 1'b0;
       trigger_written <= 1'b0;
@@ -187,7 +203,7 @@ module hub_capture (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge control_clk) begin
     if (core_reset || arming) begin
       words <= '0;
       dropped <= '0;
@@ -205,7 +221,7 @@ module hub_capture (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge control_clk) begin
     if (!trigger_found) begin
       post_remaining <= post;
     end else if (post_pending) begin
@@ -214,7 +230,7 @@ module hub_capture (
   end
 
   // overrun flag
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge control_clk) begin
     if (core_reset) begin
       overrun_sticky <= 1'b0;
     end else begin
@@ -229,7 +245,7 @@ module hub_capture (
   assign unsent = read_position != write_position || tag_valid != 5'h00;
   assign draining = ended && unsent;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge control_clk) begin
     if (core_reset || arming) begin
       read_position <= '0;
     end else if (read) begin
@@ -238,7 +254,7 @@ module hub_capture (
   end
 
   // read tags
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge control_clk) begin
     if (core_reset) begin
       tag_valid <= '0;
       tag_bank <= '0;
@@ -258,7 +274,7 @@ module hub_capture (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge control_clk) begin
     if (core_reset) begin
       bank_wake <= '0;
       bank_req <= '0;
@@ -316,7 +332,7 @@ module hub_capture (
   end
 
   // readout
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge control_clk) begin
     if (core_reset) begin
       readout_valid <= 1'b0;
       readout_last <= 1'b0;
@@ -332,10 +348,20 @@ module hub_capture (
   // bank read latency
   // a read registered in a bank output register at E0 has its data registered
   // from the bank input at E4, and no other cycle loads read data
+  // the checks wait for the first reset: before it the state is arbitrary.
+  // check_armed has no load in the design, so synthesis removes it
+  bit check_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      check_armed <= 1'b1;
+    end
+  end
+
   for (genvar bank = 0; bank < 4; bank++) begin : g_check
-    bank_read_latency : assert property (@(posedge core_clk) disable iff (core_reset)
+    bank_read_latency : assert property (@(posedge core_clk) disable iff (core_reset || !check_armed)
       (tag_valid[4] && tag_bank[4] == bank) == $past(bank_req[bank] && !bank_write[bank], 4));
-    bank_one_request : assert property (@(posedge core_clk) disable iff (core_reset)
+    bank_one_request : assert property (@(posedge core_clk) disable iff (core_reset || !check_armed)
       !(write_here[bank] && read_here[bank]));
   end
 

@@ -42,12 +42,20 @@ module hub_deskew #(
   logic             restart;
 
   // lane inputs
+  // each group loads only while it or its input is set, so that synthesis
+  // gates it through the long idle stretches
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       field_valid <= '0;
-      realign <= '0;
-    end else begin
+    end else if (lane_field_valid != 4'h0 || field_valid != 4'h0) begin
       field_valid <= lane_field_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      realign <= '0;
+    end else if (lane_realign != 4'h0 || realign != 4'h0) begin
       realign <= lane_realign;
     end
   end
@@ -116,7 +124,7 @@ module hub_deskew #(
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       overflow_sticky <= '0;
-    end else begin
+    end else if (overflow_clear != 4'h0 || overflow != 4'h0) begin
       overflow_sticky <= (overflow_sticky & ~overflow_clear) | overflow;
     end
   end

@@ -54,7 +54,7 @@ module hub_event_log (
 
   bert_clock_gate u_log_gate (
     .clk(core_clk),
-    .enable(core_reset || make || queue_count != 3'd0 || pop_pending),
+    .enable(core_reset || clear || make || queue_count != 3'd0 || pop_pending),
     .scan_en(scan_en),
     .gated_clk(log_clk)
   );
@@ -78,7 +78,7 @@ module hub_event_log (
   );
 
   // pointers and counts
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge log_clk) begin
     if (core_reset || clear) begin
       queue_write_pointer <= '0;
       queue_read_pointer <= '0;

@@ -43,6 +43,7 @@ module bert_lane (
 
   logic              datapath_clk;
   logic              bank_clk;
+  logic              register_clk;
   logic              in_valid;
   logic [9:0]        in_word;
   logic              snapshot_take;
@@ -55,6 +56,8 @@ module bert_lane (
   logic              command_pending;
   logic              datapath_enable;
   logic              bank_enable;
+  logic              register_busy;
+  logic              register_enable;
 
   logic              lane_enable;
   logic              cfg_raw;
@@ -133,10 +136,16 @@ module bert_lane (
     if (partition_reset) begin
       snapshot_take <= 1'b0;
       bank_awake <= 1'b0;
-      lane_realign <= 1'b0;
     end else begin
       snapshot_take <= snapshot;
       bank_awake <= bank_wake;
+    end
+  end
+
+  always_ff @(posedge register_clk) begin
+    if (partition_reset) begin
+      lane_realign <= 1'b0;
+    end else begin
       lane_realign <= realign;
     end
   end
@@ -178,6 +187,18 @@ module bert_lane (
     .enable    (bank_enable),
     .scan_en   (scan_en),
     .gated_clk (bank_clk)
+  );
+
+  // register clock gate
+  // the request stage of the register port stays on core_clk and opens this
+  // gate a cycle ahead of the access, which keeps the port off the gate enable
+  assign register_enable = partition_reset || register_busy || command_pending || snapshot_take || realign || lane_realign || align_lost || lock_lost;
+
+  bert_clock_gate u_register_gate (
+    .clk       (core_clk),
+    .enable    (register_enable),
+    .scan_en   (scan_en),
+    .gated_clk (register_clk)
   );
 
   lane_frontend u_frontend (
@@ -222,7 +243,7 @@ module bert_lane (
 
   lane_statistics u_statistics (
     .clk                (datapath_clk),
-    .core_clk           (core_clk),
+    .register_clk       (register_clk),
     .core_reset         (partition_reset),
     .burst_gap          (burst_gap),
     .preset_value       (preset_value),
@@ -272,6 +293,7 @@ module bert_lane (
 
   lane_regs u_regs (
     .clk                (core_clk),
+    .register_clk       (register_clk),
     .core_reset         (partition_reset),
     .reg_req            (reg_req),
     .reg_write          (reg_write),
@@ -280,6 +302,7 @@ module bert_lane (
     .reg_rdata          (reg_rdata),
     .reg_ack            (reg_ack),
     .write_pending      (write_pending),
+    .busy               (register_busy),
     .lane_enable        (lane_enable),
     .cfg_raw            (cfg_raw),
     .cfg_invert         (cfg_invert),

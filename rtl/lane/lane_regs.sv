@@ -1,5 +1,6 @@
 module lane_regs (
   input  logic              clk,
+  input  logic              register_clk,
   input  logic              core_reset,
 
   input  logic              reg_req,
@@ -9,6 +10,7 @@ module lane_regs (
   output logic [31:0]       reg_rdata,
   output logic              reg_ack,
   output logic              write_pending,
+  output logic              busy,
 
   output logic              lane_enable,
   output logic              cfg_raw,
@@ -107,6 +109,7 @@ module lane_regs (
   assign write_strobe = request && request_write;
   assign read_strobe = request && !request_write;
   assign write_pending = write_strobe;
+  assign busy = request || reg_ack;
 
   assign ctrl_write = write_strobe && request_addr == LANE_CTRL;
   assign clear_write = write_strobe && request_addr == LANE_CLEAR;
@@ -114,7 +117,7 @@ module lane_regs (
   assign mode_change = request_data[1] != cfg_raw || request_data[15:8] != cfg_checkers;
 
   // configuration
-  always_ff @(posedge clk) begin
+  always_ff @(posedge register_clk) begin
     if (core_reset) begin
       lane_enable <= 1'b1;
       cfg_raw <= 1'b0;
@@ -182,7 +185,7 @@ module lane_regs (
   end
 
   // committed pattern
-  always_ff @(posedge clk) begin
+  always_ff @(posedge register_clk) begin
     if (core_reset) begin
       cfg_pattern <= '0;
       cfg_committed <= 1'b0;
@@ -193,7 +196,7 @@ module lane_regs (
   end
 
   // command pulses
-  always_ff @(posedge clk) begin
+  always_ff @(posedge register_clk) begin
     if (core_reset) begin
       clear_counters <= 1'b0;
       clear_histogram <= 1'b0;
@@ -212,7 +215,7 @@ module lane_regs (
   end
 
   // sticky flags and event counts
-  always_ff @(posedge clk) begin
+  always_ff @(posedge register_clk) begin
     if (core_reset) begin
       sticky_align_lost <= 1'b0;
       sticky_lock_lost <= 1'b0;
@@ -222,7 +225,7 @@ module lane_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge register_clk) begin
     if (core_reset) begin
       lock_loss_count <= '0;
       realign_count <= '0;
@@ -274,7 +277,7 @@ module lane_regs (
   end
 
   // response, two cycles after the request at the pins
-  always_ff @(posedge clk) begin
+  always_ff @(posedge register_clk) begin
     if (core_reset) begin
       reg_ack <= 1'b0;
     end else begin
@@ -282,7 +285,7 @@ module lane_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge register_clk) begin
     if (core_reset) begin
       reg_rdata <= '0;
     end else if (read_strobe) begin

@@ -1,6 +1,6 @@
 module lane_statistics (
   input  logic              clk,
-  input  logic              core_clk,
+  input  logic              register_clk,
   input  logic              core_reset,
 
   input  logic [7:0]        burst_gap,
@@ -164,7 +164,7 @@ module lane_statistics (
   );
 
   // snapshot copies
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge register_clk) begin
     if (core_reset) begin
       snapshot_count <= '0;
       snapshot_saturated <= '0;

@@ -82,8 +82,10 @@ module top_readout_buffer (
       if (pop) begin
         read_select <= {read_select[ENTRIES-2:0], read_select[ENTRIES-1]};
       end
-      count <= count_next;
-      nonempty <= count_next != 5'd0;
+      if (input_valid || pop) begin
+        count <= count_next;
+        nonempty <= count_next != 5'd0;
+      end
       readout_ready <= count_next <= 5'(ENTRIES - READY_FREE);
     end
   end

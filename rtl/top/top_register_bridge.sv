@@ -74,9 +74,11 @@ module top_register_bridge (
       reg_write <= 1'b0;
       reg_addr <= '0;
     end else begin
-      partition_req <= start ? decoded[4:0] : 5'b0;
-      top_req <= start && decoded[TOP];
-      unmapped_ack <= start && decoded[UNMAPPED];
+      if (start || partition_req != 5'b0 || top_req || unmapped_ack) begin
+        partition_req <= start ? decoded[4:0] : 5'b0;
+        top_req <= start && decoded[TOP];
+        unmapped_ack <= start && decoded[UNMAPPED];
+      end
       if (start) begin
         target <= decoded;
         reg_write <= request_write;
@@ -92,9 +94,20 @@ module top_register_bridge (
   end
 
   // partition responses, registered on arrival
+  // a partition answers only while busy, and its read data is loaded with
+  // its acknowledge, so neither register is clocked between accesses
   always_ff @(posedge core_clk) begin
-    partition_ack_q <= partition_ack;
-    partition_rdata_q <= partition_rdata;
+    if (core_reset) begin
+      partition_ack_q <= '0;
+    end else if (busy) begin
+      partition_ack_q <= partition_ack;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (partition_ack != 5'b0) begin
+      partition_rdata_q <= partition_rdata;
+    end
   end
 
   assign source_ack = {unmapped_ack, top_ack, partition_ack_q};
