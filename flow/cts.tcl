@@ -63,8 +63,14 @@ proc buffered_nets {net} {
     lappend found $net
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
+      if {![$iterm isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+        continue
+      }
+
+      # the tree builder's dummy loads drive nothing
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
       }
     }
   }
