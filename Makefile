@@ -159,6 +159,7 @@ back_scripts := $(setup_scripts) flow/corners.tcl flow/reports.tcl flow/netlist_
 
 # The top's registers lie both beside the tree's root and far from it in the
 # east strip, so its early leaves get delay buffers after the tree is built.
+# The same step puts repeaters along the top's long nets.
 balance_top := flow/clock_balance.tcl
 cell_gds = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 

@@ -80,6 +80,12 @@ for {set round 1} {$round <= $stage_limit} {incr round} {
   estimate_parasitics -placement
 }
 
+# long nets
+# The register bus runs some 200 um to lanes 0 and 2. Without repeaters along
+# it, setup repair buffered only its ends and the routed slew at the lanes'
+# pins reached 670 ps.
+repair_design -max_wire_length 100
+
 # hold after the later arrivals
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 30

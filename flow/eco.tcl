@@ -64,16 +64,11 @@ foreach inst [$block getInsts] {
 }
 
 # global routes
-# Routes loaded from the guides of a routed database miss some pins, and the
-# resizer stops on them with RSZ-0074, so the placement is routed globally
-# afresh. The wires in the database stay as they are.
+# The guides of the routed database stay, and the extracted parasitics stay on
+# every net. Only the nets that the repair changes are estimated again, from
+# placement, and routed globally again.
 remove_fillers
-set_global_routing_layer_adjustment M2-$top_layer 0.25
-global_route -congestion_iterations 100 -congestion_report_file $out/eco_congestion.rpt
-
-# The extracted parasitics stay on every net. Only the nets that the repair
-# changes are estimated again, from their new global routes.
-est::set_parasitics_src global_routing
+est::set_parasitics_src placement
 global_route -start_incremental
 
 # repair
@@ -207,6 +202,7 @@ check_placement -verbose
 
 # Nets whose pins changed or moved lose their wires and are routed again.
 set touched 0
+set rerouted {}
 set after [pin_signatures $block]
 dict for {name pins} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
@@ -216,34 +212,184 @@ dict for {name pins} $after {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  dict set rerouted $name 1
   incr touched
 }
 puts "eco: $touched nets rerouted"
 global_route -end_incremental -congestion_report_file $out/eco_congestion_final.rpt
 
+# held wires
+# The router reroutes every signal net of a database that it reads, which on
+# the hub took as long as the first route and left spacing markers. While it
+# runs, every net that the repair left alone is taken apart: its wires become
+# obstructions, its pins are disconnected, and its own wires and guides are
+# put aside, so that only the rerouted nets are routed. Held as special nets
+# instead, they stopped the router as it wrote its access points (signal 11
+# in dbITerm::setAccessPoint).
+proc hold_wires {block rerouted} {
+  set held {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set obstructions {}
+    set iterator [odb::dbWirePathItr]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {![$shape isVia]} {
+          lappend obstructions [odb::dbObstruction_create $block [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          continue
+        }
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        foreach box [$via getBoxes] {
+          lappend obstructions [odb::dbObstruction_create $block [$box getTechLayer] \
+            [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      }
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+    }
+    $net clearGuides
+    $wire detach
+    set iterms [$net getITerms]
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    dict set held [$net getName] [list $wire $guides $iterms $obstructions]
+  }
+  return $held
+}
+
+proc release_wires {block held} {
+  dict for {name kept} $held {
+    lassign $kept wire guides iterms obstructions
+    set net [$block findNet $name]
+    foreach obstruction $obstructions {
+      odb::dbObstruction_destroy $obstruction
+    }
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $wire attach $net
+    foreach guide $guides {
+      odb::dbGuide_create $net {*}$guide
+    }
+  }
+}
+
+# nets at the router's markers
+# A marker names the rerouted nets that it involves. A held net stands there as
+# an obstruction with no name, so it is found by its shapes under the marker.
+proc marker_nets {block file held} {
+  set names {}
+  if {![file exists $file]} {
+    return $names
+  }
+  set areas {}
+  set report [open $file r]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend names $name
+        }
+      }
+    }
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend areas [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * [$block getDbUnitsPerMicron])}}]
+    }
+  }
+  close $report
+  set margin 100
+  dict for {name kept} $held {
+    set found 0
+    foreach obstruction [lindex $kept 3] {
+      set box [$obstruction getBBox]
+      foreach area $areas {
+        lassign $area x1 y1 x2 y2
+        if {[$box xMin] <= $x2 + $margin && [$box xMax] >= $x1 - $margin
+            && [$box yMin] <= $y2 + $margin && [$box yMax] >= $y1 - $margin} {
+          set found 1
+          break
+        }
+      }
+      if {$found} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
 # detailed routing
-# On a routed database the router can stop with DRT-1231 on a pin of a net
-# that was not touched. That net loses its wires too and the router runs
-# again. Each of the first three iterations takes about as long as a full
-# route, and the routing stage gained nothing after its fourth, so the round
-# stops after the sixth.
-for {set attempt 1} {$attempt <= 4} {incr attempt} {
-  if {![catch {tee -variable route_log [list detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 6 -verbose 1]} message]} {
+# A net whose held wires block a rerouted one is released and routed again
+# with the next round: one at the router's markers, or one whose wires leave
+# a new pin without an access point (DRT-1231). On the lane the markers left
+# after the eighth iteration stayed until the twentieth, so a round ends
+# there.
+for {set round 1} {$round <= 4} {incr round} {
+  set held [hold_wires $block $rerouted]
+  puts "eco: round $round routes [dict size $rerouted] nets, [dict size $held] nets hold their wires"
+  set failed [catch {tee -variable route_log [list detailed_route -output_drc $out/eco_drc.rpt \
+    -droute_end_iter 8 -verbose 1]} message]
+  set released {}
+  if {$failed} {
+    if {![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+      error $message
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      error $message
+    }
+    puts "eco: DRT-1231 at $pin_name"
+    dict for {name kept} $held {
+      if {[lsearch -exact [lindex $kept 2] $iterm] >= 0} {
+        lappend released $name
+      }
+    }
+    if {[$iterm getNet] ne "NULL"} {
+      lappend released [[$iterm getNet] getName]
+    }
+  } else {
+    set released [marker_nets $block $out/eco_drc.rpt $held]
+  }
+  release_wires $block $held
+  if {![llength $released]} {
     break
   }
-  if {![regexp {Pin (\S+) does not have access point} $route_log -> pin_name] || $attempt == 4} {
-    error $message
+  if {$round == 4} {
+    if {$failed} {
+      error $message
+    }
+    break
   }
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL"} {
-    error $message
+  foreach name $released {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    dict set rerouted $name 1
   }
-  set net [$iterm getNet]
-  puts "eco: [$net getName] loses its wires after DRT-1231 at $pin_name"
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+  puts "eco: round $round leaves [llength $released] nets to route again"
 }
 global_connect
 
