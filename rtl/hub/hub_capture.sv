@@ -348,7 +348,8 @@ module hub_capture (
   // bank read latency
   // a read registered in a bank output register at E0 has its data registered
   // from the bank input at E4, and no other cycle loads read data
-  // the checks wait for the first reset: before it the state is arbitrary.
+  // the checks wait for the first reset, and the latency check until its
+  // history lies after it, since before it the state is arbitrary.
   // check_armed has no load in the design, so synthesis removes it
   bit check_armed = 1'b0;
 
@@ -360,7 +361,7 @@ module hub_capture (
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_check
     bank_read_latency : assert property (@(posedge core_clk) disable iff (core_reset || !check_armed)
-      (tag_valid[4] && tag_bank[4] == bank) == $past(bank_req[bank] && !bank_write[bank], 4));
+      $past(check_armed, 4) |-> (tag_valid[4] && tag_bank[4] == bank) == $past(bank_req[bank] && !bank_write[bank], 4));
     bank_one_request : assert property (@(posedge core_clk) disable iff (core_reset || !check_armed)
       !(write_here[bank] && read_here[bank]));
   end
