@@ -62,7 +62,17 @@
     "instance": "dut.u_hub",
     "seconds": 8,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=alignment",
+      "+test=checkers_decoded",
+      "+test=trigger_latency",
+      "+test=deskew",
+      "+test=capture",
+      "+test=event_log",
+      "+test=registers",
+      "+test=resets",
+      "+test=gating"
     ]
   },
   "spec": "doc/specification.rst",

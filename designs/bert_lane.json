@@ -62,7 +62,17 @@
     "instance": "dut.u_lane0",
     "seconds": 8,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=alignment",
+      "+test=checkers_raw",
+      "+test=checkers_decoded",
+      "+test=trigger_latency",
+      "+test=deskew",
+      "+test=capture",
+      "+test=event_log",
+      "+test=registers",
+      "+test=gating"
     ]
   },
   "spec": "doc/specification.rst",
