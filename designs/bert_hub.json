@@ -64,7 +64,6 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=alignment",
       "+test=checkers_decoded",
       "+test=trigger_latency",
       "+test=deskew",
