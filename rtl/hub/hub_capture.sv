@@ -361,7 +361,7 @@ module hub_capture (
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_check
     bank_read_latency : assert property (@(posedge core_clk) disable iff (core_reset || !check_armed)
-      $past(check_armed, 4) |-> (tag_valid[4] && tag_bank[4] == bank) == $past(bank_req[bank] && !bank_write[bank], 4));
+      !$past(check_armed, 4) || (tag_valid[4] && tag_bank[4] == bank) == $past(bank_req[bank] && !bank_write[bank], 4));
     bank_one_request : assert property (@(posedge core_clk) disable iff (core_reset || !check_armed)
       !(write_here[bank] && read_here[bank]));
   end
