@@ -196,6 +196,7 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
 	@echo "== $(1) eco"
 	$(call run,$(1),eco) env IN_DB=$(BUILD)/$(1)/route.odb IN_SPEF=$(BUILD)/$(1)/route.spef $$($(1)_env) \
 	  $(openroad) -log $(BUILD)/$(1)/eco.log flow/eco.tcl
+	@touch $(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco.spef
 
 $(eval $(call stamp,$(1),final,$(BUILD)/$(1)/eco.odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/finish.tcl))
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.hash

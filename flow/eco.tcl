@@ -215,8 +215,78 @@ dict for {name pins} $after {
   dict set rerouted $name 1
   incr touched
 }
-puts "eco: $touched nets rerouted"
 global_route -end_incremental -congestion_report_file $out/eco_congestion_final.rpt
+
+# neighbours
+# A held net cannot give way, and the router does not judge every rule against
+# obstructions (a corner spacing on the lane's M2). So every net with wires
+# inside the global routes of the repaired nets, on the same layer, is routed
+# again with them.
+proc route_neighbours {block rerouted} {
+  set tile 2000
+  set areas {}
+  foreach name [dict keys $rerouted] {
+    foreach guide [[$block findNet $name] getGuides] {
+      set layer [[$guide getLayer] getName]
+      set box [$guide getBox]
+      set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      for {set x [expr {[$box xMin] / $tile}]} {$x <= [$box xMax] / $tile} {incr x} {
+        for {set y [expr {[$box yMin] / $tile}]} {$y <= [$box yMax] / $tile} {incr y} {
+          dict lappend areas "$layer $x $y" $area
+        }
+      }
+    }
+  }
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set neighbours {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $rerouted [$net getName]] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set found 0
+    set iterator [odb::dbWirePathItr]
+    $iterator begin [$net getWire]
+    while {!$found && [$iterator getNextPath $path]} {
+      while {!$found && [$iterator getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          continue
+        }
+        set layer [[$shape getTechLayer] getName]
+        set x1 [$shape xMin]
+        set y1 [$shape yMin]
+        set x2 [$shape xMax]
+        set y2 [$shape yMax]
+        for {set x [expr {$x1 / $tile}]} {!$found && $x <= $x2 / $tile} {incr x} {
+          for {set y [expr {$y1 / $tile}]} {!$found && $y <= $y2 / $tile} {incr y} {
+            if {![dict exists $areas "$layer $x $y"]} {
+              continue
+            }
+            foreach area [dict get $areas "$layer $x $y"] {
+              lassign $area ax1 ay1 ax2 ay2
+              if {$x1 <= $ax2 && $x2 >= $ax1 && $y1 <= $ay2 && $y2 >= $ay1} {
+                set found 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$found} {
+      lappend neighbours [$net getName]
+    }
+  }
+  return $neighbours
+}
+
+set neighbours [route_neighbours $block $rerouted]
+foreach name $neighbours {
+  odb::dbWire_destroy [[$block findNet $name] getWire]
+  dict set rerouted $name 1
+}
+puts "eco: $touched repaired nets and [llength $neighbours] neighbours rerouted"
 
 # held wires
 # The router reroutes every signal net of a database that it reads, which on
@@ -294,102 +364,26 @@ proc release_wires {block held} {
   }
 }
 
-# nets at the router's markers
-# A marker names the rerouted nets that it involves. A held net stands there as
-# an obstruction with no name, so it is found by its shapes under the marker.
-proc marker_nets {block file held} {
-  set names {}
-  if {![file exists $file]} {
-    return $names
-  }
-  set areas {}
-  set report [open $file r]
-  while {[gets $report line] >= 0} {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          lappend names $name
-        }
-      }
-    }
-    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
-      lappend areas [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * [$block getDbUnitsPerMicron])}}]
-    }
-  }
-  close $report
-  set margin 100
-  dict for {name kept} $held {
-    set found 0
-    foreach obstruction [lindex $kept 3] {
-      set box [$obstruction getBBox]
-      foreach area $areas {
-        lassign $area x1 y1 x2 y2
-        if {[$box xMin] <= $x2 + $margin && [$box xMax] >= $x1 - $margin
-            && [$box yMin] <= $y2 + $margin && [$box yMax] >= $y1 - $margin} {
-          set found 1
-          break
-        }
-      }
-      if {$found} {
-        lappend names $name
-        break
-      }
-    }
-  }
-  return [lsort -unique $names]
-}
-
 # detailed routing
-# A net whose held wires block a rerouted one is released and routed again
-# with the next round: one at the router's markers, or one whose wires leave
-# a new pin without an access point (DRT-1231). On the lane the markers left
-# after the eighth iteration stayed until the twentieth, so a round ends
-# there.
-for {set round 1} {$round <= 4} {incr round} {
-  set held [hold_wires $block $rerouted]
-  puts "eco: round $round routes [dict size $rerouted] nets, [dict size $held] nets hold their wires"
-  set failed [catch {tee -variable route_log [list detailed_route -output_drc $out/eco_drc.rpt \
-    -droute_end_iter 8 -verbose 1]} message]
-  set released {}
-  if {$failed} {
-    if {![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
-      error $message
-    }
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL"} {
-      error $message
-    }
-    puts "eco: DRT-1231 at $pin_name"
-    dict for {name kept} $held {
-      if {[lsearch -exact [lindex $kept 2] $iterm] >= 0} {
-        lappend released $name
-      }
-    }
-    if {[$iterm getNet] ne "NULL"} {
-      lappend released [[$iterm getNet] getName]
-    }
-  } else {
-    set released [marker_nets $block $out/eco_drc.rpt $held]
-  }
-  release_wires $block $held
-  if {![llength $released]} {
-    break
-  }
-  if {$round == 4} {
-    if {$failed} {
-      error $message
-    }
-    break
-  }
-  foreach name $released {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    dict set rerouted $name 1
-  }
-  puts "eco: round $round leaves [llength $released] nets to route again"
+# The router runs once: a second run in the same session starts from its own
+# state of the first, and on the hub its markers then grew from 57 to 1,699.
+# Its stubborn iterations took 7 minutes each on the hub and left the same
+# markers, so it stops after the sixth.
+set held [hold_wires $block $rerouted]
+puts "eco: [dict size $rerouted] nets routed, [dict size $held] nets hold their wires"
+detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 6 -verbose 1
+release_wires $block $held
+set markers [route_markers $out/eco_drc.rpt]
+
+# A repair that leaves DRC markers is dropped, and the routed database passes
+# unchanged with its timing misses.
+if {$markers > 0} {
+  puts "eco: the repair leaves $markers DRC markers, so it is dropped and the routed database passes unchanged"
+  file copy -force $out/eco_drc.rpt $out/eco_dropped_drc.rpt
+  file copy -force $::env(IN_DB) $out/eco.odb
+  file copy -force $::env(IN_SPEF) $out/eco.spef
+  file delete -force $out/eco_drc.rpt $out/eco_timing.txt
+  exit
 }
 global_connect
 
@@ -397,4 +391,4 @@ write_db $out/eco.odb
 
 extract_corners $out/eco.spef
 stage_reports eco
-puts "eco: [route_markers $out/eco_drc.rpt] DRC markers"
+puts "eco: 0 DRC markers"

@@ -1,0 +1,73 @@
+r10: gated RTL through routing, and an ECO that routes only what it changed
+============================================================================
+
+The idle-power gating of r07 went into the RTL (commit a93a920) together with bench checks that catch the mutants it had let through, and both partitions were built again by ``make`` from synthesis. The hub's first clock-tree run stopped at once:
+
+::
+
+  Error: cts.tcl, 204 invalid command name "NULL"
+
+The hub's new capture-control gate made the tree builder put dummy loads on an SRAM's clock net, and the script traced through a buffer whose output drives nothing. It now skips such buffers (commit e8e17cd), and both partitions ran again from their clock trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - lane SS setup WNS / TNS (ps)
+     - lane FF hold (ps)
+     - hub SS setup WNS / TNS (ps)
+     - hub FF hold (ps)
+   * - global route (no overflow)
+     - +1.1 / 0
+     - -28.7
+     - -6.3 / -8.5
+     - -4.9
+   * - detailed route (0 DRC markers)
+     - +9.5 / 0
+     - -32.4
+     - +0.4 / 0
+     - -5.3
+
+Detailed routing took 45 minutes and 8.6 GB for the lane at 4 threads, and 81 minutes and 12.0 GB for the hub at 8 threads. At SS the lane's port registers sit at 342 ps after the ECO stage's extraction, the hub's at 386 ps in the global route's estimate, against the 350 ps target.
+
+The lane's remaining hold misses are on its input ports (``phy_symbol`` to ``in_word``, ``reg_wdata`` to ``u_regs.request_data``). Their setup slack at SS is 20 to 48 ps, and the smallest delay cell adds about 72 ps there, so hold repair leaves them (RSZ-0064).
+
+ECO stage
+---------
+
+The ECO of r08 took 40 minutes on the lane and failed on the hub. Its first iteration rerouted every net of the design. Experiments on the lane's routed database of r08 (69 hold buffers and one upsized gate, 144 changed nets) and on this run's databases gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - first iteration
+     - end
+   * - fresh global route (r08)
+     - 14.5 min, 566 markers
+     - 0 markers after 40 min on the lane; 1,294 on the hub
+   * - routed database's guides kept
+     - 14.5 min, 557 markers
+     - stopped, no gain
+   * - untouched nets held as special nets
+     - 1.9 min, 101 markers
+     - signal 11 in ``dbITerm::setAccessPoint`` as the router wrote its access points
+   * - special nets, stored access points (``-no_pin_access``)
+     - assertion in ``GuideProcessor::coverPins`` on the new cells
+     - stopped
+   * - special nets, ``pin_access`` run before
+     - 12 min, 512 markers
+     - stopped
+   * - untouched nets as obstructions, their pins disconnected
+     - lane (60 nets): 36 markers
+     - lane: 0 markers in 4.4 min, but sign-off's routing check found one M2 corner spacing between a rerouted net and a held one
+   * - obstructions, nets at markers released in further rounds
+     - hub (149 nets): 22 markers after 8 iterations
+     - hub: 57 and then 1,699 markers in rounds 2 and 3, since the router's second run in a session starts from its own state
+   * - obstructions, neighbours along the repaired nets' guides rerouted too
+     - lane 734 nets: 3,079; hub 3,496 nets: 9,022
+     - lane: 1 corner spacing marker after 46 iterations (23 min); hub: 28 markers after 6 iterations, each stubborn iteration 7 min
+
+The stage (commit of this record) now keeps the routed database's guides, estimates only changed nets from placement, holds every untouched net as obstructions with its pins disconnected, reroutes the repaired nets and the neighbours inside their global routes, and stops the router after its sixth iteration. A repair that leaves DRC markers is dropped, and the routed database passes unchanged with its misses. With that rule the lane's repair (60 nets, 1 corner spacing marker against an obstruction) was dropped, and the lane's final database is its detailed route.
+
+What failed or went unchecked: the router does not judge corner spacing against obstructions, so a repair can only stand when the neighbours around it are rerouted as nets. The hub's ECO under the final rule is recorded below once it has run.
