@@ -94,8 +94,9 @@ module top_register_bridge (
   end
 
   // partition responses, registered on arrival
-  // a partition answers only while busy, and its read data is loaded with
-  // its acknowledge, so neither register is clocked between accesses
+  // a partition answers only while busy, so neither register is clocked
+  // between accesses. the read data is loaded on busy rather than on the
+  // acknowledge, which crossed the die to the data's clock gate too late
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       partition_ack_q <= '0;
@@ -105,7 +106,7 @@ module top_register_bridge (
   end
 
   always_ff @(posedge core_clk) begin
-    if (partition_ack != 5'b0) begin
+    if (busy) begin
       partition_rdata_q <= partition_rdata;
     end
   end
