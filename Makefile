@@ -157,10 +157,8 @@ $(foreach name,$(LEVELS),$(eval $(call level_rules,$(name))))
 
 back_scripts := $(setup_scripts) flow/corners.tcl flow/reports.tcl flow/netlist_names.tcl
 
-# The top's registers lie both beside the tree's root and far from it in the
-# east strip, so its early leaves get delay buffers after the tree is built.
-# The same step puts repeaters along the top's long nets.
-balance_top := flow/clock_balance.tcl
+# The top's long nets get repeaters once its tree is built.
+post_cts_top := flow/top_repeaters.tcl
 cell_gds = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 define back_rules
@@ -171,13 +169,13 @@ $(1)-eco: $(BUILD)/$(1)/eco.odb
 $(1)-final: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png
 $(1)-views: $(foreach corner,SS TT FF,$(BUILD)/$(1)/views/$(design_$(1))_$(corner).lib)
 
-$(eval $(call stamp,$(1),cts,$(BUILD)/$(1)/place.odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/cts.tcl $(balance_$(1)),$(CLOCK_INSERTION) $(threads_$(1))))
+$(eval $(call stamp,$(1),cts,$(BUILD)/$(1)/place.odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/cts.tcl $(post_cts_$(1)),$(CLOCK_INSERTION) $(threads_$(1))))
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash
 	@echo "== $(1) cts"
 	$(call run,$(1),cts) env IN_DB=$(BUILD)/$(1)/place.odb $$($(1)_env) \
 	  $(openroad) -log $(BUILD)/$(1)/cts.log flow/cts.tcl
-	$(if $(balance_$(1)),$(call run,$(1),clock_balance) env IN_DB=$(BUILD)/$(1)/cts.odb $$($(1)_env) \
-	  $(openroad) -log $(BUILD)/$(1)/clock_balance.log $(balance_$(1)))
+	$(if $(post_cts_$(1)),$(call run,$(1),post_cts) env IN_DB=$(BUILD)/$(1)/cts.odb $$($(1)_env) \
+	  $(openroad) -log $(BUILD)/$(1)/post_cts.log $(post_cts_$(1)))
 
 $(eval $(call stamp,$(1),global_route,$(BUILD)/$(1)/cts.odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/global_route.tcl,$(threads_$(1))))
 $(BUILD)/$(1)/global_route.odb: $(BUILD)/$(1)/global_route.hash
