@@ -70,4 +70,64 @@ The ECO of r08 took 40 minutes on the lane and failed on the hub. Its first iter
 
 The stage (commit of this record) now keeps the routed database's guides, estimates only changed nets from placement, holds every untouched net as obstructions with its pins disconnected, reroutes the repaired nets and the neighbours inside their global routes, and stops the router after its sixth iteration. A repair that leaves DRC markers is dropped, and the routed database passes unchanged with its misses. With that rule the lane's repair (60 nets, 1 corner spacing marker against an obstruction) was dropped, and the lane's final database is its detailed route.
 
-What failed or went unchecked: the router does not judge corner spacing against obstructions, so a repair can only stand when the neighbours around it are rerouted as nets. The hub's ECO under the final rule is recorded below once it has run.
+Under the final rule the hub's repair (149 nets, 16 upsized drivers of slew misses, 3,347 neighbours) ended with 28 markers after its sixth iteration and 30 minutes, and was dropped as well. Both partitions' final databases are therefore their detailed routes. The stage did not run clean on any database here, so an ECO that stands is still to be shown. The router does not judge corner spacing against obstructions, and a database copied by the stage kept its old date, so that make ran the stage again on every call until make touched its outputs.
+
+Partition sign-off
+------------------
+
+``signoff run`` ran in full on both partitions' final databases and was recorded (``--record``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - hub
+   * - checks passed
+     - 26 of 27
+     - 25 of 27
+   * - setup WNS at SS (ps)
+     - +9.5
+     - -3.7 (9 endpoints, ``timebase`` to ``u_deskew.word_time``)
+   * - hold WNS at FF (ps)
+     - -30.6 (46 endpoints, input ports)
+     - -2.0 (2 endpoints, ``reg_req`` to ``u_regs.req_q``)
+   * - slew
+     - pass
+     - 16 pins over 320 ps, worst 393 ps
+   * - insertion at the port registers, SS (ps)
+     - 332
+     - 365
+   * - port registers from their mean (ps)
+     - 29
+     - 24
+   * - utilization after routing
+     - 58.8%
+     - 64.9%
+   * - power, IR drop
+     - 27.7 mW, 0.31%
+     - 12.3 mW, 0.55%
+   * - coverage, lines and branches
+     - 100%, 99.0%
+     - 100%, 100%
+   * - mutants, all and control
+     - 28 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+
+Routing, DRC, LVS, equivalence, crossings, clocks and gate-level simulation pass at both. Gate-level simulation first failed at the lane from seeds 2 and 3 (``hub_capture.sv:362: Assertion failed in ... bank_read_latency`` at 4 ns), since the reset pulse was shorter than the property's four-cycle history. The property now also needs ``check_armed`` four cycles back (commit f10ddf0), written without an implication, which the formal reader rejected (commit 61f958a). The hub's netlist stayed the same. The scan-shift simulation flushed every chain of both final netlists, and the floorplan check passed both placements.
+
+Top
+---
+
+The top's first global route on the partitions' final views missed setup by 259.5 ps at SS:
+
+::
+
+  u_lane2/reg_ack       500.3   746.4
+  wire3590/Y            142.0   978.7
+  _7745_/Y (OR5x2)       62.3  1139.4
+  wire3724/Y            192.5  1416.3
+  clone_1__7817_/ENA     64.5  1480.9   (clock at 1328.7)
+  slack                        -259.5
+
+The r07 gating loaded the bridge's 160 read-data flops on the raw acknowledge of any partition, so that acknowledge crossed the die to a clock gate that sits early in the tree. The data now loads while the bridge is busy (commit af6f86a), which still stops those flops between accesses. The same run showed that the top's leaf balancing of r06 had become harmful: the tree step alone gave 54.8 ps of skew and +3.6 ps of setup, and the balancing made them 177.4 ps and -66.9 ps by delaying 39 leaves by more than their gap. The top's post-tree step now only adds repeaters on nets over 100 um and repairs hold (commit 246a663). The reset copies for each partition (``partition_reset_copy``) are still merged into one register by synthesis despite their ``keep``, which cost 140 to 159 ps on the reset inputs of lanes 0 and 2 and the hub in that first global route.

@@ -182,3 +182,58 @@ One row per run that reached a stage worth recording. WNS and TNS are setup figu
      - 0
      -
      -
+   * - r10_gated_rtl_routed_eco
+     - e8e17cd
+     - lane
+     - detailed route, final
+     - +9.5
+     - 0
+     - -30.6
+     - 0
+     - 0
+     - 19,658
+     - 2,728
+   * - r10_gated_rtl_routed_eco
+     - e8e17cd
+     - hub
+     - detailed route, final
+     - -3.7
+     - -13.6
+     - -2.0
+     - 0
+     - 0
+     - 23,257
+     - 3,873
+   * - r10_gated_rtl_routed_eco
+     - 0f18aae
+     - hub
+     - ECO, dropped
+     -
+     -
+     -
+     -
+     - 28
+     -
+     -
+   * - r10_gated_rtl_routed_eco
+     - a93a920
+     - top
+     - global route
+     - -229.6
+     - -524.0
+     - -9.4
+     - 0
+     -
+     -
+     -
+   * - r10_gated_rtl_routed_eco
+     - 246a663
+     - top
+     - global route
+     - +12.1
+     - 0
+     - +5.7
+     - 0
+     -
+     -
+     -
