@@ -131,3 +131,68 @@ The top's first global route on the partitions' final views missed setup by 259.
   slack                        -259.5
 
 The r07 gating loaded the bridge's 160 read-data flops on the raw acknowledge of any partition, so that acknowledge crossed the die to a clock gate that sits early in the tree. The data now loads while the bridge is busy (commit af6f86a), which still stops those flops between accesses. The same run showed that the top's leaf balancing of r06 had become harmful: the tree step alone gave 54.8 ps of skew and +3.6 ps of setup, and the balancing made them 177.4 ps and -66.9 ps by delaying 39 leaves by more than their gap. The top's post-tree step now only adds repeaters on nets over 100 um and repairs hold (commit 246a663). The reset copies for each partition (``partition_reset_copy``) are still merged into one register by synthesis despite their ``keep``, which cost 140 to 159 ps on the reset inputs of lanes 0 and 2 and the hub in that first global route.
+
+With both changes the top ran through ``make`` on the partitions' final views (the LEFs equal to the placed abstracts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - SS setup WNS / TNS (ps)
+     - SS hold (ps)
+     - FF hold (ps)
+     - core_clk skew at SS (ps)
+   * - tree and repeaters
+     - +2.5 / 0
+     - +14.1
+     - -0.7
+     - 54.8
+   * - global route (no overflow)
+     - +12.1 / 0
+     - +26.8
+     - +5.7
+     - 116.5
+   * - detailed route (1 DRC marker)
+     - +16.7 / 0
+     - -10.2
+     - -19.3
+     - 107.0
+   * - ECO (0 DRC markers)
+     - +2.0 / 0
+     - -1.1
+     - -1.2
+     - 121.9
+
+Detailed routing took 61 minutes and 9.8 GB at 4 threads, and its stubborn iterations ran to the 48th on one M2 spacing marker between VSS and a delay net of the tree (``delaynet_31_core_clk``). The ECO repaired hold and slew on 52 nets, rerouted them with 697 neighbours in 12.3 minutes, ended with no markers and stood: it is the first repair of the stage that was kept. Eleven slew misses remain at partition pins and bridge registers that have no stronger cell. The figures of this table come from the flow's own extraction. At the route the top's port registers sat at 488 ps at SS, within 40.1 ps of their mean.
+
+Own checks on the final netlists
+--------------------------------
+
+Flat timing (``make flat-timing``) read the final netlists of all three levels with their extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup WNS (ps)
+     - hold WNS (ps)
+   * - func SS
+     - -28.9 (``reg_wdata[14]`` to ``u_lane2/u_regs.request_data[14]``)
+     - -1.1
+   * - func FF
+     - +211.9
+     - -12.6 (``u_lane3/reg_rdata[2]`` to the bridge)
+   * - shift SS
+     - +343.2
+     - -5.2
+   * - shift FF
+     - +367.6
+     - -12.6
+
+Against r09 (-116.9 ps) the register bus to lane 2 gained 88 ps from the repeaters. The insertion items still fail: the lanes reach their port registers 330 to 332 ps after their clock pins and the hub 361 ps (350 +- 10 ps), and the partition clock pins spread over 23.0 ps (limit 5). The SLVT share is 16.9% at the lane, 13.6% at the hub and 14.4% at the top. The reset simulation, the bank-latency proof's cover task, the scan-shift simulation of lane and hub and the floorplan checks of lane and hub passed.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit af6f86a, the bridge change above. Lane: die 101.628 x 94.500 um, core 101.088 x 93.960 um, 58.8% after routing. Hub: die 42.768 x 195.000 um, core 42.228 x 194.400 um, 64.9%. Top: die 288.414 x 215.190 um (1.34:1), core 287.874 x 214.650 um, 78.5% with the partitions counted as macros.
+

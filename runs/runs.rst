@@ -237,3 +237,25 @@ One row per run that reached a stage worth recording. WNS and TNS are setup figu
      -
      -
      -
+   * - r10_gated_rtl_routed_eco
+     - 246a663
+     - top
+     - detailed route
+     - +16.7
+     - 0
+     - -19.3
+     - 0
+     - 1
+     -
+     -
+   * - r10_gated_rtl_routed_eco
+     - 246a663
+     - top
+     - ECO, final
+     - +2.0
+     - 0
+     - -1.2
+     - 0
+     - 0
+     -
+     -
