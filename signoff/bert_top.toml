@@ -35,6 +35,16 @@ lef = "build/hub/views/bert_hub.lef"
 gds = "build/hub/final.gds"
 lib = { slow = "build/hub/views/bert_hub_SS.lib", typical = "build/hub/views/bert_hub_TT.lib", fast = "build/hub/views/bert_hub_FF.lib" }
 
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the port answers OKAY or SLVERR only, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "address bits 1:0 are ignored, since every register is a whole 32-bit word"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["timebase_sync"]
