@@ -12,7 +12,7 @@ The design is not signed off. The figures below name the run of the run table (`
 |---|---|---|---|
 | core clock, lane | 1.125 GHz, SS 0.63 V 100 C, hold at FF | sign-off on the final database: +9.5 ps setup at SS, -30.6 ps hold at FF on input ports, 0 DRC markers | r10 |
 | core clock, hub | as above | sign-off on the final database: -3.7 ps setup at SS, -2.0 ps hold at FF, 0 DRC markers | r10 |
-| core clock, top | as above | final database with the flow's extraction: +2.0 ps setup and -1.1 ps hold at SS, -1.2 ps hold at FF, 0 DRC markers; the sign-off run did not finish this session | r10 |
+| core clock, top | as above | sign-off on the final database: setup met, hold -1.1 ps at SS and -1.2 ps at FF; 11 routing markers after the ECO | r10 |
 | setup and hold with extracted parasitics, flat | met at SS and FF, both modes | -28.9 ps setup and -1.1 ps hold at SS, -12.6 ps hold at FF, on the final netlists of every level | `make flat-timing`, r10 |
 | clock insertion at port registers | one common target, 350 ps | 332 ps lane, 365 ps hub at SS in sign-off; in flat timing the lanes reach their port registers 330 to 332 ps and the hub 361 ps after their pins, the pins spread over 23.0 ps | r10 |
 | port registers from their mean | 44 ps (5% of the period) | 29 ps lane, 24 ps hub in sign-off; 55.5 ps top after its ECO (flow extraction) | r10 |
@@ -24,15 +24,15 @@ The design is not signed off. The figures below name the run of the run table (`
 | starting utilization | lane 54%, hub 52% | 58.8% lane and 64.9% hub after routing | r10 |
 | outline | about 1.3:1 | 288.4 x 215.2 um, 1.34:1 | r10 |
 | channels between partitions | at most 12 um | 6.0 um, margins 10.0 um | `make check-floorplan-top` |
-| scan chains | at most 250 flops | 172 lane, 219 hub, 161 top; every chain of lane, hub and top flushes on its final netlist | r02, `make scan-shift-LEVEL` |
-| static IR drop | 1% in each partition, 2% at the top | 0.31% lane, 0.55% hub; the top's was not measured this session | r10 |
-| idle standard-cell power | at most 15% of full load | IDLE_POWER | `make idle-power`, r10 |
+| scan chains | at most 250 flops | 172 lane, 219 hub, 161 top; every chain of lane and hub flushes on its final netlist | r02, r10, `make scan-shift-LEVEL` |
+| static IR drop | 1% in each partition, 2% at the top | 0.31% lane, 0.55% hub; the top's was not computed (its bump sites miss the grid) | r10 |
+| idle standard-cell power | at most 15% of full load | 21.6% in r09 before the gating change; 8.1% with it on placed netlists (r07); the run on this session's final netlists did not finish | `make idle-power`, r07, r09 |
 | bench coverage | 90% of lines and branches | 100% of lines and 99.0% of branches of the top's code and of the lane's; 100% and 100% of the hub's | `make function-test`, r10 |
 | mutants caught | 85%, and 70% in control logic | 28 of 30 and 18 of 20 at the top; 28 of 30 and 19 of 20 at the lane; 29 of 30 and 19 of 20 at the hub | `make function-test`, r10 |
 
 ## Status
 
-Open items stand in `signoff/pending` with their figures. Both partitions have routed databases, GDS and views from `make`, and full `signoff run`s on them are recorded in `runs/signoff.csv` (r10). The lane passes 26 of 27 checks and misses only hold, on its input ports (-30.6 ps at FF). The hub passes 25 and misses setup and hold by 3.7 and 2.0 ps and the slew limit at 16 pins. The ECO stage dropped its repair at both partitions, since the repair left DRC markers (1 and 28), so their final databases are their detailed routes. The top has a routed database, ECO, GDS and views from `make` on the partitions' final views. Its ECO repaired hold to -1.2 ps at FF with no DRC markers (flow extraction), but its full `signoff run` was started and had not finished at the end of the session. Flat timing across the final netlists misses setup by 28.9 ps at SS on the register bus to lane 2 and hold by 12.6 ps at FF. `make signoff` has not been run from a clean checkout.
+Open items stand in `signoff/pending` with their figures. Both partitions have routed databases, GDS and views from `make`, and full `signoff run`s on them are recorded in `runs/signoff.csv` (r10). The lane passes 26 of 27 checks and misses only hold, on its input ports (-30.6 ps at FF). The hub passes 25 and misses setup and hold by 3.7 and 2.0 ps and the slew limit at 16 pins. The ECO stage dropped its repair at both partitions, since the repair left DRC markers (1 and 28), so their final databases are their detailed routes. The top has a routed database, ECO, GDS and views from `make` on the partitions' final views. Its ECO repaired hold to -1.2 ps at FF. Its full `signoff run` passes 20 checks, among them equivalence, crossings, clocks' insertion, gate-level simulation, coverage and mutants. It fails on routing (11 markers that the held-wire ECO left), on LVS and DRC because flipped lanes are streamed at the wrong origin in the GDS, on IR drop because the configured bump sites miss the present grid, and on slack, slew and clock slew (r10, `signoff/pending`). The structure check failed on two constant response bits and four ignored address bits of the AXI port, which now stand under `[[allow]]` in its configuration. Flat timing across the final netlists misses setup by 28.9 ps at SS on the register bus to lane 2 and hold by 12.6 ps at FF. `make signoff` has not been run from a clean checkout.
 
 ## RTL freeze
 
