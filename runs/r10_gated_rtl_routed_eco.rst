@@ -191,7 +191,7 @@ Flat timing (``make flat-timing``) read the final netlists of all three levels w
 
 Against r09 (-116.9 ps) the register bus to lane 2 gained 88 ps from the repeaters. The insertion items still fail: the lanes reach their port registers 330 to 332 ps after their clock pins and the hub 361 ps (350 +- 10 ps), and the partition clock pins spread over 23.0 ps (limit 5). The SLVT share is 16.9% at the lane, 13.6% at the hub and 14.4% at the top. The reset simulation, the bank-latency proof's cover task, the scan-shift simulation of lane and hub and the floorplan checks of lane and hub passed.
 
-The top's full sign-off run on its final database (``signoff run signoff/bert_top.toml --record``) passed 20 checks, among them equivalence, crossings, exceptions, grid, macros, power, gate-level simulation, coverage and mutants (28 of 30). It failed on routing (11 corner spacing and end-of-line markers between rerouted and held nets, the limit of the held-wire ECO), on LVS and DRC, where lanes 1 to 3 appear away from their places in the GDS (``u_lane1 (bert_lane) is not at its place in the GDS``), so that the streaming of flipped partitions must be mended, on IR drop (``power.sources: ['M9', 15.0, 14.7] lies on no wire of VDD``), on slack (hold -1.2 ps), slew (11 pins) and clock slew (303.8 ps behind the bridge's read-data gate), and on structure, which now passes (``--only structure``) with the AXI port's constant and ignored bits listed. Idle power on the final netlists was started and had not finished at the end of the session, nor had the top's scan-shift simulation and floorplan check.
+The top's full sign-off run on its final database (``signoff run signoff/bert_top.toml --record``) passed 20 checks, among them equivalence, crossings, exceptions, grid, macros, power, gate-level simulation, coverage and mutants (28 of 30). It failed on routing (11 corner spacing and end-of-line markers between rerouted and held nets, the limit of the held-wire ECO), on LVS and DRC, where lanes 1 to 3 appear away from their places in the GDS (``u_lane1 (bert_lane) is not at its place in the GDS``), so that the streaming of flipped partitions must be mended, on IR drop (``power.sources: ['M9', 15.0, 14.7] lies on no wire of VDD``), on slack (hold -1.2 ps), slew (11 pins) and clock slew (303.8 ps behind the bridge's read-data gate), and on structure, which now passes (``--only structure``) with the AXI port's constant and ignored bits listed. Idle power on the final netlists with extracted parasitics (``make idle-power``, every pin annotated) came to 17.8% of full load, 5.75 of 32.26 mW of standard-cell power, against 21.6% in r09 without the gating and the 15% limit. The placed estimate of r07 (8.1%) did not hold once the clock trees were built. The top's scan-shift simulation and floorplan check did not run this session.
 
 RTL freeze
 ----------

@@ -26,7 +26,7 @@ The design is not signed off. The figures below name the run of the run table (`
 | channels between partitions | at most 12 um | 6.0 um, margins 10.0 um | `make check-floorplan-top` |
 | scan chains | at most 250 flops | 172 lane, 219 hub, 161 top; every chain of lane and hub flushes on its final netlist | r02, r10, `make scan-shift-LEVEL` |
 | static IR drop | 1% in each partition, 2% at the top | 0.31% lane, 0.55% hub; the top's was not computed (its bump sites miss the grid) | r10 |
-| idle standard-cell power | at most 15% of full load | 21.6% in r09 before the gating change; 8.1% with it on placed netlists (r07); the run on this session's final netlists did not finish | `make idle-power`, r07, r09 |
+| idle standard-cell power | at most 15% of full load | 17.8% (5.75 of 32.26 mW) on the final netlists with extracted parasitics, against 21.6% before the gating change | `make idle-power`, r10 |
 | bench coverage | 90% of lines and branches | 100% of lines and 99.0% of branches of the top's code and of the lane's; 100% and 100% of the hub's | `make function-test`, r10 |
 | mutants caught | 85%, and 70% in control logic | 28 of 30 and 18 of 20 at the top; 28 of 30 and 19 of 20 at the lane; 29 of 30 and 19 of 20 at the hub | `make function-test`, r10 |
 
