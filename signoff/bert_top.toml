@@ -75,37 +75,56 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# supply fed at modelled bump sites on M9, each a 16 um pad over a strap of its own rail
+# Supply fed at modelled bump sites on M9: each bump is a 16 um pad over the
+# middle of one M9 strap of its own rail, fed at three points 6 um apart along
+# it. The columns of each rail stand two strap pitches (43.2 um) apart, VDD
+# from x = 7.47 um and VSS from x = 25.87 um, so that the rails alternate;
+# each column has five bumps 41.4 um apart.
 [power]
 workload = "test=workload"
 sources.VDD = [
-  ["M9", 15.0, 14.7], ["M9", 15.0, 20.7], ["M9", 15.0, 26.7], ["M9", 15.0, 56.1], ["M9", 15.0, 62.1],
-  ["M9", 15.0, 68.1], ["M9", 15.0, 97.5], ["M9", 15.0, 103.5], ["M9", 15.0, 109.5], ["M9", 15.0, 138.9],
-  ["M9", 15.0, 144.9], ["M9", 15.0, 150.9], ["M9", 15.0, 180.3], ["M9", 15.0, 186.3], ["M9", 15.0, 192.3],
-  ["M9", 75.0, 14.7], ["M9", 75.0, 20.7], ["M9", 75.0, 26.7], ["M9", 75.0, 56.1], ["M9", 75.0, 62.1],
-  ["M9", 75.0, 68.1], ["M9", 75.0, 97.5], ["M9", 75.0, 103.5], ["M9", 75.0, 109.5], ["M9", 75.0, 138.9],
-  ["M9", 75.0, 144.9], ["M9", 75.0, 150.9], ["M9", 75.0, 180.3], ["M9", 75.0, 186.3], ["M9", 75.0, 192.3],
-  ["M9", 135.0, 14.7], ["M9", 135.0, 20.7], ["M9", 135.0, 26.7], ["M9", 135.0, 56.1], ["M9", 135.0, 62.1],
-  ["M9", 135.0, 68.1], ["M9", 135.0, 97.5], ["M9", 135.0, 103.5], ["M9", 135.0, 109.5], ["M9", 135.0, 138.9],
-  ["M9", 135.0, 144.9], ["M9", 135.0, 150.9], ["M9", 135.0, 180.3], ["M9", 135.0, 186.3], ["M9", 135.0, 192.3],
-  ["M9", 195.0, 14.7], ["M9", 195.0, 20.7], ["M9", 195.0, 26.7], ["M9", 195.0, 56.1], ["M9", 195.0, 62.1],
-  ["M9", 195.0, 68.1], ["M9", 195.0, 97.5], ["M9", 195.0, 103.5], ["M9", 195.0, 109.5], ["M9", 195.0, 138.9],
-  ["M9", 195.0, 144.9], ["M9", 195.0, 150.9], ["M9", 195.0, 180.3], ["M9", 195.0, 186.3], ["M9", 195.0, 192.3],
-  ["M9", 255.0, 14.7], ["M9", 255.0, 20.7], ["M9", 255.0, 26.7], ["M9", 255.0, 56.1], ["M9", 255.0, 62.1],
-  ["M9", 255.0, 68.1], ["M9", 255.0, 97.5], ["M9", 255.0, 103.5], ["M9", 255.0, 109.5], ["M9", 255.0, 138.9],
-  ["M9", 255.0, 144.9], ["M9", 255.0, 150.9], ["M9", 255.0, 180.3], ["M9", 255.0, 186.3], ["M9", 255.0, 192.3],
+  ["M9", 7.47, 14.7], ["M9", 7.47, 20.7], ["M9", 7.47, 26.7], ["M9", 7.47, 56.1], ["M9", 7.47, 62.1],
+  ["M9", 7.47, 68.1], ["M9", 7.47, 97.5], ["M9", 7.47, 103.5], ["M9", 7.47, 109.5], ["M9", 7.47, 138.9],
+  ["M9", 7.47, 144.9], ["M9", 7.47, 150.9], ["M9", 7.47, 180.3], ["M9", 7.47, 186.3], ["M9", 7.47, 192.3],
+  ["M9", 50.67, 14.7], ["M9", 50.67, 20.7], ["M9", 50.67, 26.7], ["M9", 50.67, 56.1], ["M9", 50.67, 62.1],
+  ["M9", 50.67, 68.1], ["M9", 50.67, 97.5], ["M9", 50.67, 103.5], ["M9", 50.67, 109.5], ["M9", 50.67, 138.9],
+  ["M9", 50.67, 144.9], ["M9", 50.67, 150.9], ["M9", 50.67, 180.3], ["M9", 50.67, 186.3], ["M9", 50.67, 192.3],
+  ["M9", 93.87, 14.7], ["M9", 93.87, 20.7], ["M9", 93.87, 26.7], ["M9", 93.87, 56.1], ["M9", 93.87, 62.1],
+  ["M9", 93.87, 68.1], ["M9", 93.87, 97.5], ["M9", 93.87, 103.5], ["M9", 93.87, 109.5], ["M9", 93.87, 138.9],
+  ["M9", 93.87, 144.9], ["M9", 93.87, 150.9], ["M9", 93.87, 180.3], ["M9", 93.87, 186.3], ["M9", 93.87, 192.3],
+  ["M9", 137.07, 14.7], ["M9", 137.07, 20.7], ["M9", 137.07, 26.7], ["M9", 137.07, 56.1], ["M9", 137.07, 62.1],
+  ["M9", 137.07, 68.1], ["M9", 137.07, 97.5], ["M9", 137.07, 103.5], ["M9", 137.07, 109.5], ["M9", 137.07, 138.9],
+  ["M9", 137.07, 144.9], ["M9", 137.07, 150.9], ["M9", 137.07, 180.3], ["M9", 137.07, 186.3], ["M9", 137.07, 192.3],
+  ["M9", 180.27, 14.7], ["M9", 180.27, 20.7], ["M9", 180.27, 26.7], ["M9", 180.27, 56.1], ["M9", 180.27, 62.1],
+  ["M9", 180.27, 68.1], ["M9", 180.27, 97.5], ["M9", 180.27, 103.5], ["M9", 180.27, 109.5], ["M9", 180.27, 138.9],
+  ["M9", 180.27, 144.9], ["M9", 180.27, 150.9], ["M9", 180.27, 180.3], ["M9", 180.27, 186.3], ["M9", 180.27, 192.3],
+  ["M9", 223.47, 14.7], ["M9", 223.47, 20.7], ["M9", 223.47, 26.7], ["M9", 223.47, 56.1], ["M9", 223.47, 62.1],
+  ["M9", 223.47, 68.1], ["M9", 223.47, 97.5], ["M9", 223.47, 103.5], ["M9", 223.47, 109.5], ["M9", 223.47, 138.9],
+  ["M9", 223.47, 144.9], ["M9", 223.47, 150.9], ["M9", 223.47, 180.3], ["M9", 223.47, 186.3], ["M9", 223.47, 192.3],
+  ["M9", 266.67, 14.7], ["M9", 266.67, 20.7], ["M9", 266.67, 26.7], ["M9", 266.67, 56.1], ["M9", 266.67, 62.1],
+  ["M9", 266.67, 68.1], ["M9", 266.67, 97.5], ["M9", 266.67, 103.5], ["M9", 266.67, 109.5], ["M9", 266.67, 138.9],
+  ["M9", 266.67, 144.9], ["M9", 266.67, 150.9], ["M9", 266.67, 180.3], ["M9", 266.67, 186.3], ["M9", 266.67, 192.3],
 ]
 sources.VSS = [
-  ["M9", 45.0, 14.7], ["M9", 45.0, 20.7], ["M9", 45.0, 26.7], ["M9", 45.0, 56.1], ["M9", 45.0, 62.1],
-  ["M9", 45.0, 68.1], ["M9", 45.0, 97.5], ["M9", 45.0, 103.5], ["M9", 45.0, 109.5], ["M9", 45.0, 138.9],
-  ["M9", 45.0, 144.9], ["M9", 45.0, 150.9], ["M9", 45.0, 180.3], ["M9", 45.0, 186.3], ["M9", 45.0, 192.3],
-  ["M9", 105.0, 14.7], ["M9", 105.0, 20.7], ["M9", 105.0, 26.7], ["M9", 105.0, 56.1], ["M9", 105.0, 62.1],
-  ["M9", 105.0, 68.1], ["M9", 105.0, 97.5], ["M9", 105.0, 103.5], ["M9", 105.0, 109.5], ["M9", 105.0, 138.9],
-  ["M9", 105.0, 144.9], ["M9", 105.0, 150.9], ["M9", 105.0, 180.3], ["M9", 105.0, 186.3], ["M9", 105.0, 192.3],
-  ["M9", 165.0, 14.7], ["M9", 165.0, 20.7], ["M9", 165.0, 26.7], ["M9", 165.0, 56.1], ["M9", 165.0, 62.1],
-  ["M9", 165.0, 68.1], ["M9", 165.0, 97.5], ["M9", 165.0, 103.5], ["M9", 165.0, 109.5], ["M9", 165.0, 138.9],
-  ["M9", 165.0, 144.9], ["M9", 165.0, 150.9], ["M9", 165.0, 180.3], ["M9", 165.0, 186.3], ["M9", 165.0, 192.3],
-  ["M9", 225.0, 14.7], ["M9", 225.0, 20.7], ["M9", 225.0, 26.7], ["M9", 225.0, 56.1], ["M9", 225.0, 62.1],
-  ["M9", 225.0, 68.1], ["M9", 225.0, 97.5], ["M9", 225.0, 103.5], ["M9", 225.0, 109.5], ["M9", 225.0, 138.9],
-  ["M9", 225.0, 144.9], ["M9", 225.0, 150.9], ["M9", 225.0, 180.3], ["M9", 225.0, 186.3], ["M9", 225.0, 192.3],
+  ["M9", 25.87, 14.7], ["M9", 25.87, 20.7], ["M9", 25.87, 26.7], ["M9", 25.87, 56.1], ["M9", 25.87, 62.1],
+  ["M9", 25.87, 68.1], ["M9", 25.87, 97.5], ["M9", 25.87, 103.5], ["M9", 25.87, 109.5], ["M9", 25.87, 138.9],
+  ["M9", 25.87, 144.9], ["M9", 25.87, 150.9], ["M9", 25.87, 180.3], ["M9", 25.87, 186.3], ["M9", 25.87, 192.3],
+  ["M9", 69.07, 14.7], ["M9", 69.07, 20.7], ["M9", 69.07, 26.7], ["M9", 69.07, 56.1], ["M9", 69.07, 62.1],
+  ["M9", 69.07, 68.1], ["M9", 69.07, 97.5], ["M9", 69.07, 103.5], ["M9", 69.07, 109.5], ["M9", 69.07, 138.9],
+  ["M9", 69.07, 144.9], ["M9", 69.07, 150.9], ["M9", 69.07, 180.3], ["M9", 69.07, 186.3], ["M9", 69.07, 192.3],
+  ["M9", 112.27, 14.7], ["M9", 112.27, 20.7], ["M9", 112.27, 26.7], ["M9", 112.27, 56.1], ["M9", 112.27, 62.1],
+  ["M9", 112.27, 68.1], ["M9", 112.27, 97.5], ["M9", 112.27, 103.5], ["M9", 112.27, 109.5], ["M9", 112.27, 138.9],
+  ["M9", 112.27, 144.9], ["M9", 112.27, 150.9], ["M9", 112.27, 180.3], ["M9", 112.27, 186.3], ["M9", 112.27, 192.3],
+  ["M9", 155.47, 14.7], ["M9", 155.47, 20.7], ["M9", 155.47, 26.7], ["M9", 155.47, 56.1], ["M9", 155.47, 62.1],
+  ["M9", 155.47, 68.1], ["M9", 155.47, 97.5], ["M9", 155.47, 103.5], ["M9", 155.47, 109.5], ["M9", 155.47, 138.9],
+  ["M9", 155.47, 144.9], ["M9", 155.47, 150.9], ["M9", 155.47, 180.3], ["M9", 155.47, 186.3], ["M9", 155.47, 192.3],
+  ["M9", 198.67, 14.7], ["M9", 198.67, 20.7], ["M9", 198.67, 26.7], ["M9", 198.67, 56.1], ["M9", 198.67, 62.1],
+  ["M9", 198.67, 68.1], ["M9", 198.67, 97.5], ["M9", 198.67, 103.5], ["M9", 198.67, 109.5], ["M9", 198.67, 138.9],
+  ["M9", 198.67, 144.9], ["M9", 198.67, 150.9], ["M9", 198.67, 180.3], ["M9", 198.67, 186.3], ["M9", 198.67, 192.3],
+  ["M9", 241.87, 14.7], ["M9", 241.87, 20.7], ["M9", 241.87, 26.7], ["M9", 241.87, 56.1], ["M9", 241.87, 62.1],
+  ["M9", 241.87, 68.1], ["M9", 241.87, 97.5], ["M9", 241.87, 103.5], ["M9", 241.87, 109.5], ["M9", 241.87, 138.9],
+  ["M9", 241.87, 144.9], ["M9", 241.87, 150.9], ["M9", 241.87, 180.3], ["M9", 241.87, 186.3], ["M9", 241.87, 192.3],
+  ["M9", 285.07, 14.7], ["M9", 285.07, 20.7], ["M9", 285.07, 26.7], ["M9", 285.07, 56.1], ["M9", 285.07, 62.1],
+  ["M9", 285.07, 68.1], ["M9", 285.07, 97.5], ["M9", 285.07, 103.5], ["M9", 285.07, 109.5], ["M9", 285.07, 138.9],
+  ["M9", 285.07, 144.9], ["M9", 285.07, 150.9], ["M9", 285.07, 180.3], ["M9", 285.07, 186.3], ["M9", 285.07, 192.3],
 ]
