@@ -46,6 +46,104 @@ foreach inst [$block getInsts] {
   }
 }
 
+# clock gate flavour
+# The tree's buffers are SLVT. A clock path through an RVT gate slows down
+# more than they do from the fast corner to the slow one, so registers that
+# the tree balances at the slow corner behind fewer gates than the mean came
+# 40 to 60 ps after it at the fast corner, and the lane's input ports missed
+# hold there (r10). Every gate takes the SLVT cell of its size, so that every
+# clock path scales alike between the corners.
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(ICG\w+)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base]} {
+    $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    incr swapped
+  }
+}
+puts "cts: $swapped clock gates take the SLVT cell"
+
+# clock gate copies
+# At the top a gate whose registers spread over more than 60 um gets a copy
+# for each 50 um square that holds some of them, with the same clock, enable and test
+# enable, so that each copy's tree stays local. In r10 the bridge's one
+# read-data gate drove 160 registers over 140 by 196 um, and the tree
+# builder's leaves ended up to 130 um from their registers (303.8 ps of clock
+# slew).
+proc gate_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+if {$level eq "top"} {
+  set square [expr {50 * $dbu}]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gclk [[$inst findITerm GCLK] getNet]
+    if {$gclk eq "NULL"} {
+      continue
+    }
+    set groups {}
+    set xs {}
+    set ys {}
+    foreach iterm [gate_sinks $gclk] {
+      lassign [[$iterm getInst] getLocation] x y
+      dict lappend groups [list [expr {$x / $square}] [expr {$y / $square}]] $iterm
+      lappend xs $x
+      lappend ys $y
+    }
+    if {![llength $xs]} {
+      continue
+    }
+    set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    if {$span <= 1.2 * $square || [dict size $groups] < 2} {
+      continue
+    }
+    set count [llength [gate_sinks $gclk]]
+    set copy 0
+    dict for {key iterms} $groups {
+      set x 0
+      set y 0
+      foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] ix iy
+        incr x $ix
+        incr y $iy
+      }
+      set x [expr {$x / [llength $iterms]}]
+      set y [expr {$y / [llength $iterms]}]
+      if {$copy == 0} {
+        $inst setLocation $x $y
+      } else {
+        set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy_$copy]
+        $clone setLocation $x $y
+        $clone setPlacementStatus PLACED
+        foreach pin {CLK ENA SE} {
+          set net [[$inst findITerm $pin] getNet]
+          if {$net ne "NULL"} {
+            [$clone findITerm $pin] connect $net
+          }
+        }
+        set net [odb::dbNet_create $block [$gclk getName]_copy_$copy]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        foreach iterm $iterms {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+      incr copy
+    }
+    puts [format "cts: %s split into %d copies over %d registers" [$inst getName] $copy $count]
+  }
+  detailed_placement
+}
+
 # clock tree
 # SLVT buffers keep the tree below the insertion target; RVT buffers put the
 # lane's registers 150 ps beyond it.
@@ -305,8 +403,10 @@ if {[llength $partitions]} {
   set trunk [odb::dbNet_create $block partition_clock_trunk]
   [$driver findITerm A] connect [[$block findBTerm core_clk] getNet]
   [$driver findITerm Y] connect $trunk
-  set leaf_masters {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_L
-    BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL}
+  # SLVT only, like the rest of the tree, so that the pins keep together at
+  # every corner.
+  set leaf_masters {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+    BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL}
   set leaves {}
   foreach inst $partitions {
     set term [$inst findITerm core_clk]
@@ -354,8 +454,9 @@ if {[llength $partitions]} {
 # insertion delay target
 # Every partition reaches the same mean arrival at its port registers at the
 # slow corner, and the top's registers that arrival after the partitions'
-# clock pins. Small delay buffers go between each clock pin and its input
-# buffer until the mean lies within 10 ps of the target.
+# clock pins. Small SLVT delay buffers, like the rest of the tree, go between
+# each clock pin and its input buffer until the mean lies within 10 ps of the
+# target.
 foreach port $clock_ports {
   set delay_stages 0
   while {1} {
@@ -371,7 +472,7 @@ foreach port $clock_ports {
         lappend loads [sta::find_pin [timer_name [$iterm getInst] [$iterm getMTerm]]]
       }
     }
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads -location [port_location $block $port] \
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $loads -location [port_location $block $port] \
       -buffer_name ${port}_delay_$delay_stages -net_name ${port}_delayed_$delay_stages
     estimate_parasitics -placement
   }

@@ -16,13 +16,20 @@ global_route -congestion_iterations 100 -congestion_report_file $out/global_rout
 # repair on global routes
 estimate_parasitics -global_routing
 stage_reports global_route_before_repair
-repair_design
+# Detailed routes load some drivers more than their global routes: in r10 the
+# hub ended with 16 pins over the 320 ps slew limit and the top with 11. The
+# repair here keeps a fifth of the limit in hand.
+repair_design -slew_margin 20
 
 # The top keeps the repeaters of its long nets, which setup repair would take
 # out and leave far over the slew limit.
 set keep_repeaters [expr {$level eq "top" ? "-skip_buffer_removal" : ""}]
 repair_timing -setup -setup_margin 10 {*}$keep_repeaters
-repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 30
+# The top lost 25 ps of hold at the fast corner between its global and
+# detailed routes in r10, on the bridge's paths from the partitions; the
+# partitions lost under 4 ps.
+set hold_margin [expr {$level eq "top" ? 30 : 10}]
+repair_timing -hold -hold_margin $hold_margin -setup_margin 5 -max_buffer_percent 30
 
 # The repairs moved and added cells, so their nets are routed again.
 global_route -start_incremental
