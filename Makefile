@@ -268,7 +268,12 @@ test: ci
 model-test:
 	python3 -m pytest -q
 
+# bench, coverage and mutants of every level, each with a folder of its own
 function-test:
+	signoff run signoff/bert_lane.toml --only lock,design,bench,coverage,mutants -j $(JOBS) \
+	  --out $(SIGNOFF_OUT)/function_lane
+	signoff run signoff/bert_hub.toml --only lock,design,bench,coverage,mutants -j $(JOBS) \
+	  --out $(SIGNOFF_OUT)/function_hub
 	signoff run signoff/bert_top.toml --only lock,design,bench,coverage,mutants -j $(JOBS) \
 	  --out $(SIGNOFF_OUT)/function
 
