@@ -26,6 +26,15 @@ sources=$(ls "$work"/rtl/common/*.sv "$work"/rtl/lane/*.sv "$work"/rtl/hub/hub_c
 # The hub's own latency assertions are removed: they look back across the
 # start of reset, which a proof from an unknown state does not allow, and
 # they are left to simulation.
+
+# The clock gates are proved as register enables, at one solver step per
+# cycle. formalff -declockgate moves each register behind an ICGx1 to core_clk
+# and gives it the gate's latch input (ENA or SE) as its enable, because the
+# latch hands on the enable as it stands at the rising edge, which is what a
+# register enable samples. opt_expr -mux_undef removes the undefined branch
+# that the latch process leaves in each enable, and no latch may be left over.
+# Kept as latches, the gates need clk2fflogic, which doubles the registers and
+# the steps per cycle, and abc pdr then took 13 minutes or ran past its limit.
 cat > "$work/bank_latency.sby" <<SBY
 [tasks]
 cover
@@ -33,9 +42,8 @@ prove
 
 [options]
 cover: mode cover
-cover: depth 60
+cover: depth 30
 prove: mode prove
-multiclock on
 
 [engines]
 cover: smtbmc z3
@@ -45,6 +53,10 @@ prove: abc pdr
 read_slang --top bank_latency $(for file in $sources; do basename "$file"; done | tr '\n' ' ') asap7_seq_cells.v bank_latency.sv
 prep -top bank_latency
 chformal -remove c:u_capture.*
+formalff -declockgate
+opt_expr -mux_undef
+opt_clean
+select -assert-none t:\$dlatch
 
 [files]
 $(echo "$sources" | tr ' ' '\n')

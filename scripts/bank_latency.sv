@@ -1,4 +1,5 @@
 module bank_latency (
+  input  logic             core_clk,
   input  logic             core_reset,
   input  logic             scan_en,
   input  logic [63:0]      word,
@@ -14,15 +15,6 @@ module bank_latency (
   input  logic             overrun_clear,
   input  logic             readout_ready
 );
-
-  // two solver steps per core_clk cycle, so the clock gates' latches and
-  // gated clocks are modelled as they are built
-  (* gclk *) logic formal_clock;
-  logic core_clk = 1'b0;
-
-  always_ff @(posedge formal_clock) begin
-    core_clk <= !core_clk;
-  end
 
   logic [3:0]       bank_wake;
   logic [3:0]       bank_req;
