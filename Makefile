@@ -22,9 +22,9 @@ STAGES := synth floorplan pdn global_place place cts global_route route eco fina
 export CLOCK_INSERTION := 350
 
 # Routes repeat exactly only at a fixed thread count, so each level has its own.
-threads_lane := 4
+threads_lane := 8
 threads_hub := 8
-threads_top := 4
+threads_top := 8
 
 design_lane := bert_lane
 design_hub := bert_hub
