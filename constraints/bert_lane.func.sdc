@@ -11,12 +11,8 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # phy
-# The top holds these inputs and the register bus 25 ps past the mean arrival
-# at the fast corner. Its own checks see that through the lane's timing views.
-# With no minimum, the port registers' hold and the 660 ps setup budget left
-# no room for a delay cell inside the lane.
 set_input_delay {*}$core -max 660 [get_ports {phy_symbol* phy_valid}]
-set_input_delay {*}$core -min 25 [get_ports {phy_symbol* phy_valid}]
+set_input_delay {*}$core -min 0 [get_ports {phy_symbol* phy_valid}]
 
 # reset
 set_input_delay {*}$core -max 460 [get_ports core_reset]
@@ -24,7 +20,7 @@ set_input_delay {*}$core -min 0 [get_ports core_reset]
 
 # register bus and snapshot
 set_input_delay {*}$core -max 610 [get_ports {reg_req reg_write reg_addr* reg_wdata* snapshot}]
-set_input_delay {*}$core -min 25 [get_ports {reg_req reg_write reg_addr* reg_wdata* snapshot}]
+set_input_delay {*}$core -min 0 [get_ports {reg_req reg_write reg_addr* reg_wdata* snapshot}]
 set_output_delay {*}$core -max 610 [get_ports {reg_rdata* reg_ack}]
 set_output_delay {*}$core -min 0 [get_ports {reg_rdata* reg_ack}]
 

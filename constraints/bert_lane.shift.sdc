@@ -17,12 +17,9 @@ set_output_delay {*}$scan -max 5400 [get_ports {scan_out*}]
 set_output_delay {*}$scan -min 0 [get_ports {scan_out*}]
 
 # functional ports
-# The top holds the PHY and register-bus inputs 25 ps, as in the functional mode.
-set held_inputs [get_ports {phy_symbol* phy_valid reg_req reg_write reg_addr* reg_wdata* snapshot}]
-set functional_inputs [get_ports {core_reset bank_wake bank_req bank_write bank_addr* bank_wdata*}]
+set functional_inputs [get_ports {core_reset phy_symbol* phy_valid reg_req reg_write reg_addr* reg_wdata* snapshot
+                                  bank_wake bank_req bank_write bank_addr* bank_wdata*}]
 set functional_outputs [get_ports {reg_rdata* reg_ack bank_rdata* lane_field* lane_marker lane_realign lane_trigger}]
-set_input_delay {*}$scan -max 5400 $held_inputs
-set_input_delay {*}$scan -min 25 $held_inputs
 set_input_delay {*}$scan -max 5400 $functional_inputs
 set_input_delay {*}$scan -min 0 $functional_inputs
 set_output_delay {*}$scan -max 5400 $functional_outputs

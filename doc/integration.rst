@@ -123,9 +123,7 @@ Every path between two levels starts and ends at a register and is split into fo
 * a skew reserve of 30 ps, which covers the 10 ps tolerance of each partition's insertion delay and the 5 ps tolerance of the top's pin arrivals on both ends,
 * the receiving level's share, from its input pin to the register, setup included.
 
-A partition's output delay is the sum of the three parts outside it (wire, skew reserve and receiving share), and its input delay the sum of the driving share, the wire and the skew reserve. A path that starts at a top port uses the top's port budget in place of the driving share.
-
-The ``-min`` delays are zero, so a level repairs hold as if the data changed at the mean clock arrival itself, with one exception. The lane's PHY and register-bus inputs (``phy_symbol``, ``phy_valid``, ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``snapshot``) have a minimum of 25 ps. With zero, the lane's port registers needed about 20 ps more hold at FF than the 35 to 50 ps of setup slack left at SS allowed for a delay cell (run r11). The register bus leaves the top's registers, whose clock-to-output alone is about 30 ps at FF, and the top's hold repair adds the delay on the PHY paths, where its setup budget leaves room. The top's sign-off checks the minimum at every lane pin through the lane's timing views, and flat timing checks the whole path.
+A partition's output delay is the sum of the three parts outside it (wire, skew reserve and receiving share), and its input delay the sum of the driving share, the wire and the skew reserve. A path that starts at a top port uses the top's port budget in place of the driving share. Every ``-min`` delay is zero, so each level repairs hold as if the data changed at the mean clock arrival itself.
 
 Top-level wires
 ~~~~~~~~~~~~~~~
@@ -240,7 +238,7 @@ The partitions' share of ``core_reset`` is 150 ps larger than that of the regist
 Budgets of the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These are the budgets of ``signoff/bert_lane.toml`` and ``signoff/bert_hub.toml`` and of the partitions' SDC, against the mean arrival at the partition's own port registers. The minimum delay is zero on every port but the lane's PHY and register-bus inputs, which have 25 ps in both modes.
+These are the budgets of ``signoff/bert_lane.toml`` and ``signoff/bert_hub.toml`` and of the partitions' SDC, against the mean arrival at the partition's own port registers. The minimum delay is zero on every port.
 
 .. list-table:: Functional mode
    :header-rows: 1

@@ -146,37 +146,89 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_A
 repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 10
 
 # Hold repair leaves a few endpoints in each round. Each gets a delay cell in
-# front of its pin while its setup slack allows. The endpoints are taken by
-# name first, because the next path search frees the paths that the last one
-# returned, and reading them after it crashed the timer. The delay cell adds
-# about 72 ps at the slow corner, so the setup slack must cover that.
-for {set round 1} {$round <= 4} {incr round} {
+# front of its pin while its setup slack allows, and those within 5 ps of a
+# miss as well, since flat timing reads hold inside a block a few ps worse.
+# The endpoints are taken by name first, because the next path search frees
+# the paths that the last one returned, and reading them after it crashed the
+# timer. HB2xp67 in RVT adds about 72 ps at SS and 30 at FF, so it needs 90
+# ps of setup slack. Where less is left, HB1xp67 in SLVT adds about 17 ps at
+# SS and 10 at FF: on the lane's PHY registers, whose clock arrives up to 45
+# ps after the mean at FF, only that ratio fits the hold need into the setup
+# slack.
+proc delay_cell {setup} {
+  if {$setup >= 90.0} {
+    return HB2xp67_ASAP7_75t_R
+  }
+  if {$setup >= 24.0} {
+    return HB1xp67_ASAP7_75t_SL
+  }
+  return ""
+}
+
+# A hold buffer that the earlier repairs took in RVT or LVT costs about twice
+# its FF delay at SS. On an endpoint with too little setup slack for another
+# cell, such buffers on its worst setup path become SLVT of the same size,
+# which gives back setup slack for a delay cell in the next round.
+proc swap_hold_buffers {pin} {
+  set swapped 0
+  set path [lindex [find_timing_paths -path_delay max -to $pin] 0]
+  set cells {}
+  foreach point [get_property $path points] {
+    lappend cells [get_full_name [get_cells -of_objects [get_property $point pin]]]
+  }
+  foreach name [lsort -unique $cells] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(HB[0-9]xp67_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
+      continue
+    }
+    set faster [[ord::get_db] findMaster ${stem}SL]
+    if {$faster eq "NULL"} {
+      continue
+    }
+    $inst swapMaster $faster
+    incr swapped
+  }
+  return $swapped
+}
+
+for {set round 1} {$round <= 6} {incr round} {
   set pins {}
-  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay min -slack_max 5 -group_path_count 1000 -endpoint_path_count 1] {
     lappend pins [$path pin]
   }
   set endpoints {}
+  set tight {}
+  set mended 0
   foreach pin $pins {
     if {[$pin is_top_level_port]} {
       continue
     }
     set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
-    if {$setup >= 90.0} {
-      lappend endpoints [get_full_name $pin]
+    set cell [delay_cell $setup]
+    if {$cell ne ""} {
+      lappend endpoints [get_full_name $pin] $cell
     } else {
-      puts [format "eco: no delay cell at %s, its setup slack is %.1f ps" [get_full_name $pin] $setup]
+      lappend tight [get_full_name $pin] $setup
     }
   }
-  set mended 0
-  foreach name $endpoints {
-    if {[catch {insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins [get_pins $name] \
+  foreach {name setup} $tight {
+    set swapped [swap_hold_buffers [get_pins $name]]
+    puts [format "eco: no delay cell at %s, its setup slack is %.1f ps; %d hold buffers on its path made SLVT" $name $setup $swapped]
+    incr mended $swapped
+  }
+  foreach {name cell} $endpoints {
+    if {[catch {insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
            -buffer_name hold_delay_${round}_$mended -net_name hold_delayed_${round}_$mended} message]} {
       puts "eco: no delay cell at $name: $message"
       continue
     }
     incr mended
   }
-  puts "eco: round $round put delay cells in front of $mended hold endpoints"
+  puts "eco: round $round put $mended delay cells or SLVT hold buffers on hold endpoints"
   if {!$mended} {
     break
   }

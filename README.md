@@ -48,7 +48,7 @@ The RTL is frozen at commit af6f86a. A later RTL change needs a reason from a re
 
 The project needs these tools on the path: `signoff` (the project's sign-off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, SymbiYosys, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `/opt/orfs/flow/platforms/asap7`.
 
-The test command is `make test`. It runs the reference model's tests, the sign-off command's function checks on the top (bench, coverage and mutants), the lane flow through global placement with its checks, the floorplan and scan check with its self-test, and the early constraint checks of every level. CI runs it through `.ci/run`.
+The test command is `make test`. It runs the reference model's tests, the sign-off command's function checks on the lane, the hub and the top (bench, coverage and mutants), the lane flow through global placement with its checks, the floorplan and scan check with its self-test, and the early constraint checks of every level. CI runs it through `.ci/run`.
 
 | command | what it does |
 |---|---|
@@ -61,7 +61,7 @@ The test command is `make test`. It runs the reference model's tests, the sign-o
 | `make selftest` | each own check on a bad input, which must fail |
 | `make flat-timing`, `make idle-power`, `make vt-share`, `make check-floorplan-LEVEL` | flat timing across the levels, idle against full-load power, the SLVT share and the floorplan targets |
 
-Each stage writes a database in `build/LEVEL/` and reruns only when the content of its inputs changes. The thread count of every OpenROAD run is pinned for each level in the Makefile (lane 4, hub 8, top 4), since routes repeat exactly only at a fixed count.
+Each stage writes a database in `build/LEVEL/` and reruns only when the content of its inputs changes. The thread count of every OpenROAD run is pinned for each level in the Makefile (8 at every level), since routes repeat exactly only at a fixed count.
 
 The ECO stage repairs the routed database and routes only the nets that it changed, with their neighbours, while every other net is held as obstructions. A repair that leaves DRC markers is dropped, and the routed database then passes unchanged with its misses.
 
