@@ -189,11 +189,19 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash
 	$(call run,$(1),route) env IN_DB=$(BUILD)/$(1)/global_route.odb $$($(1)_env) \
 	  $(openroad) -log $(BUILD)/$(1)/route.log flow/detail_route.tcl
 
-$(eval $(call stamp,$(1),eco,$(BUILD)/$(1)/route.odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/eco.tcl,$(threads_$(1))))
+$(eval $(call stamp,$(1),eco,$(BUILD)/$(1)/route.odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/eco.tcl flow/eco_routing.tcl flow/eco_markers.tcl,$(threads_$(1))))
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
 	@echo "== $(1) eco"
 	$(call run,$(1),eco) env IN_DB=$(BUILD)/$(1)/route.odb IN_SPEF=$(BUILD)/$(1)/route.spef $$($(1)_env) \
 	  $(openroad) -log $(BUILD)/$(1)/eco.log flow/eco.tcl
+	@while [ -f $(BUILD)/$(1)/eco_next_round ]; do \
+	  round=$$$$(cat $(BUILD)/$(1)/eco_next_round); \
+	  [ "$$$$round" -le 3 ] || { echo "eco: round $$$$round is past the last"; exit 1; }; \
+	  echo "== $(1) eco round $$$$round"; \
+	  /usr/bin/time -f "%e s, %M kB peak" -o $(BUILD)/$(1)/eco_round_$$$$round.time \
+	    env IN_DB=$(BUILD)/$(1)/route.odb IN_SPEF=$(BUILD)/$(1)/route.spef $$($(1)_env) \
+	    $(openroad) -log $(BUILD)/$(1)/eco_round_$$$$round.log flow/eco_markers.tcl || exit 1; \
+	done
 	@touch $(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco.spef
 
 $(eval $(call stamp,$(1),final,$(BUILD)/$(1)/eco.odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/finish.tcl))

@@ -1,6 +1,8 @@
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/reports.tcl
+source $::env(FLOW_DIR)/eco_routing.tcl
 
+file delete -force $out/eco_next_round
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -269,152 +271,12 @@ dict for {name pins} $after {
 }
 global_route -end_incremental -congestion_report_file $out/eco_congestion_final.rpt
 
-# neighbours
-# A held net cannot give way, and the router does not judge every rule against
-# obstructions (a corner spacing on the lane's M2). So every net with wires
-# inside the global routes of the repaired nets, on the same layer, is routed
-# again with them.
-proc route_neighbours {block rerouted} {
-  set tile 2000
-  set areas {}
-  foreach name [dict keys $rerouted] {
-    foreach guide [[$block findNet $name] getGuides] {
-      set layer [[$guide getLayer] getName]
-      set box [$guide getBox]
-      set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      for {set x [expr {[$box xMin] / $tile}]} {$x <= [$box xMax] / $tile} {incr x} {
-        for {set y [expr {[$box yMin] / $tile}]} {$y <= [$box yMax] / $tile} {incr y} {
-          dict lappend areas "$layer $x $y" $area
-        }
-      }
-    }
-  }
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set neighbours {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $rerouted [$net getName]] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set found 0
-    set iterator [odb::dbWirePathItr]
-    $iterator begin [$net getWire]
-    while {!$found && [$iterator getNextPath $path]} {
-      while {!$found && [$iterator getNextShape $path_shape]} {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if {[$shape isVia]} {
-          continue
-        }
-        set layer [[$shape getTechLayer] getName]
-        set x1 [$shape xMin]
-        set y1 [$shape yMin]
-        set x2 [$shape xMax]
-        set y2 [$shape yMax]
-        for {set x [expr {$x1 / $tile}]} {!$found && $x <= $x2 / $tile} {incr x} {
-          for {set y [expr {$y1 / $tile}]} {!$found && $y <= $y2 / $tile} {incr y} {
-            if {![dict exists $areas "$layer $x $y"]} {
-              continue
-            }
-            foreach area [dict get $areas "$layer $x $y"] {
-              lassign $area ax1 ay1 ax2 ay2
-              if {$x1 <= $ax2 && $x2 >= $ax1 && $y1 <= $ay2 && $y2 >= $ay1} {
-                set found 1
-                break
-              }
-            }
-          }
-        }
-      }
-    }
-    if {$found} {
-      lappend neighbours [$net getName]
-    }
-  }
-  return $neighbours
-}
-
 set neighbours [route_neighbours $block $rerouted]
 foreach name $neighbours {
   odb::dbWire_destroy [[$block findNet $name] getWire]
   dict set rerouted $name 1
 }
 puts "eco: $touched repaired nets and [llength $neighbours] neighbours rerouted"
-
-# held wires
-# The router reroutes every signal net of a database that it reads, which on
-# the hub took as long as the first route and left spacing markers. While it
-# runs, every net that the repair left alone is taken apart: its wires become
-# obstructions, its pins are disconnected, and its own wires and guides are
-# put aside, so that only the rerouted nets are routed. Held as special nets
-# instead, they stopped the router as it wrote its access points (signal 11
-# in dbITerm::setAccessPoint).
-proc hold_wires {block rerouted} {
-  set held {}
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    set obstructions {}
-    set iterator [odb::dbWirePathItr]
-    $iterator begin $wire
-    while {[$iterator getNextPath $path]} {
-      while {[$iterator getNextShape $path_shape]} {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if {![$shape isVia]} {
-          lappend obstructions [odb::dbObstruction_create $block [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-          continue
-        }
-        lassign [$shape getViaXY] x y
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        foreach box [$via getBoxes] {
-          lappend obstructions [odb::dbObstruction_create $block [$box getTechLayer] \
-            [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-        }
-      }
-    }
-    set guides {}
-    foreach guide [$net getGuides] {
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
-    }
-    $net clearGuides
-    $wire detach
-    set iterms [$net getITerms]
-    foreach iterm $iterms {
-      $iterm disconnect
-    }
-    dict set held [$net getName] [list $wire $guides $iterms $obstructions]
-  }
-  return $held
-}
-
-proc release_wires {block held} {
-  dict for {name kept} $held {
-    lassign $kept wire guides iterms obstructions
-    set net [$block findNet $name]
-    foreach obstruction $obstructions {
-      odb::dbObstruction_destroy $obstruction
-    }
-    foreach iterm $iterms {
-      $iterm connect $net
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    $wire attach $net
-    foreach guide $guides {
-      odb::dbGuide_create $net {*}$guide
-    }
-  }
-}
 
 # detailed routing
 # The router runs once: a second run in the same session starts from its own
@@ -427,14 +289,18 @@ detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 6 -verbose 1
 release_wires $block $held
 set markers [route_markers $out/eco_drc.rpt]
 
-# A repair that leaves DRC markers is dropped, and the routed database passes
-# unchanged with its timing misses.
+# A repair that leaves DRC markers goes on in the next session of the stage
+# (eco_markers.tcl, which make runs while the file eco_next_round names a
+# round), which routes the nets at the markers again together with the held
+# nets beside them. A second detailed route in this session would start from
+# the router's state of the first.
 if {$markers > 0} {
-  puts "eco: the repair leaves $markers DRC markers, so it is dropped and the routed database passes unchanged"
-  file copy -force $out/eco_drc.rpt $out/eco_dropped_drc.rpt
-  file copy -force $::env(IN_DB) $out/eco.odb
-  file copy -force $::env(IN_SPEF) $out/eco.spef
-  file delete -force $out/eco_drc.rpt $out/eco_timing.txt
+  puts "eco: the repair leaves $markers DRC markers, which the next session routes again"
+  write_db $out/eco_round_1.odb
+  file copy -force $out/eco_drc.rpt $out/eco_drc_round_1.rpt
+  set next [open $out/eco_next_round w]
+  puts $next 2
+  close $next
   exit
 }
 global_connect

@@ -1,0 +1,207 @@
+# Procedures that the ECO stage's sessions share: the neighbours of rerouted
+# nets, and the held wires of every other net while the router runs.
+
+# neighbours
+# A held net cannot give way, and the router does not judge every rule against
+# obstructions (a corner spacing on the lane's M2). So every net with wires
+# inside the global routes of the repaired nets, on the same layer, is routed
+# again with them.
+proc route_neighbours {block rerouted} {
+  set tile 2000
+  set areas {}
+  foreach name [dict keys $rerouted] {
+    foreach guide [[$block findNet $name] getGuides] {
+      set layer [[$guide getLayer] getName]
+      set box [$guide getBox]
+      set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      for {set x [expr {[$box xMin] / $tile}]} {$x <= [$box xMax] / $tile} {incr x} {
+        for {set y [expr {[$box yMin] / $tile}]} {$y <= [$box yMax] / $tile} {incr y} {
+          dict lappend areas "$layer $x $y" $area
+        }
+      }
+    }
+  }
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set neighbours {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $rerouted [$net getName]] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set found 0
+    set iterator [odb::dbWirePathItr]
+    $iterator begin [$net getWire]
+    while {!$found && [$iterator getNextPath $path]} {
+      while {!$found && [$iterator getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          continue
+        }
+        set layer [[$shape getTechLayer] getName]
+        set x1 [$shape xMin]
+        set y1 [$shape yMin]
+        set x2 [$shape xMax]
+        set y2 [$shape yMax]
+        for {set x [expr {$x1 / $tile}]} {!$found && $x <= $x2 / $tile} {incr x} {
+          for {set y [expr {$y1 / $tile}]} {!$found && $y <= $y2 / $tile} {incr y} {
+            if {![dict exists $areas "$layer $x $y"]} {
+              continue
+            }
+            foreach area [dict get $areas "$layer $x $y"] {
+              lassign $area ax1 ay1 ax2 ay2
+              if {$x1 <= $ax2 && $x2 >= $ax1 && $y1 <= $ay2 && $y2 >= $ay1} {
+                set found 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$found} {
+      lappend neighbours [$net getName]
+    }
+  }
+  return $neighbours
+}
+
+# held wires
+# The router reroutes every signal net of a database that it reads, which on
+# the hub took as long as the first route and left spacing markers. While it
+# runs, every net that the repair left alone is taken apart: its wires become
+# obstructions, its pins are disconnected, and its own wires and guides are
+# put aside, so that only the rerouted nets are routed. Held as special nets
+# instead, they stopped the router as it wrote its access points (signal 11
+# in dbITerm::setAccessPoint).
+proc hold_wires {block rerouted} {
+  set held {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set obstructions {}
+    set iterator [odb::dbWirePathItr]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {![$shape isVia]} {
+          lappend obstructions [odb::dbObstruction_create $block [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          continue
+        }
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        foreach box [$via getBoxes] {
+          lappend obstructions [odb::dbObstruction_create $block [$box getTechLayer] \
+            [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      }
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+    }
+    $net clearGuides
+    $wire detach
+    set iterms [$net getITerms]
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    dict set held [$net getName] [list $wire $guides $iterms $obstructions]
+  }
+  return $held
+}
+
+proc release_wires {block held} {
+  dict for {name kept} $held {
+    lassign $kept wire guides iterms obstructions
+    set net [$block findNet $name]
+    foreach obstruction $obstructions {
+      odb::dbObstruction_destroy $obstruction
+    }
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $wire attach $net
+    foreach guide $guides {
+      odb::dbGuide_create $net {*}$guide
+    }
+  }
+}
+
+
+# markers
+# The routed signal nets at each marker of a report of the detailed router:
+# those that it names, and those with a wire on its layer within margin
+# (database units) of it, which were held as obstructions when it was found.
+proc nets_at_markers {block report margin} {
+  set markers {}
+  set named {}
+  set file [open $report r]
+  while {[gets $file line] >= 0} {
+    if {[string match "*srcs:*" $line]} {
+      foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        dict set named $name 1
+      }
+    }
+    if {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+      set units [[ord::get_db_tech] getDbUnitsPerMicron]
+      lappend markers [list $layer [expr {round($x1 * $units) - $margin}] [expr {round($y1 * $units) - $margin}] \
+        [expr {round($x2 * $units) + $margin}] [expr {round($y2 * $units) + $margin}]]
+    }
+  }
+  close $file
+  if {![llength $markers]} {
+    error "eco: no marker could be read from $report"
+  }
+  set nets {}
+  foreach name [dict keys $named] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set nets $name 1
+    }
+  }
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $nets [$net getName]]} {
+      continue
+    }
+    set found 0
+    set iterator [odb::dbWirePathItr]
+    $iterator begin [$net getWire]
+    while {!$found && [$iterator getNextPath $path]} {
+      while {!$found && [$iterator getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          continue
+        }
+        set layer [[$shape getTechLayer] getName]
+        foreach marker $markers {
+          lassign $marker mlayer mx1 my1 mx2 my2
+          if {$layer eq $mlayer && [$shape xMin] <= $mx2 && [$shape xMax] >= $mx1 \
+                && [$shape yMin] <= $my2 && [$shape yMax] >= $my1} {
+            set found 1
+            break
+          }
+        }
+      }
+    }
+    if {$found} {
+      dict set nets [$net getName] 1
+    }
+  }
+  return [dict keys $nets]
+}
