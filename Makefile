@@ -16,7 +16,7 @@ export SRAMS := fakeram_256x64 fakeram_256x128
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
 LEVELS := lane hub top
-STAGES := synth floorplan pdn global_place place cts global_route route eco final views
+STAGES := synth floorplan pdn global_place place cts global_route route eco reroute final views
 
 # clock tree
 export CLOCK_INSERTION := 350
@@ -157,6 +157,13 @@ $(foreach name,$(LEVELS),$(eval $(call level_rules,$(name))))
 
 back_scripts := $(setup_scripts) flow/corners.tcl flow/reports.tcl flow/netlist_names.tcl
 
+# The database that the final stage takes: the ECO's, or for the lane a whole
+# detailed route of it (flow/reroute.tcl), whose router judges the rerouted
+# nets against every other net again.
+final_input_lane := reroute
+final_input_hub := eco
+final_input_top := eco
+
 # The top's long nets get repeaters once its tree is built.
 post_cts_top := flow/top_repeaters.tcl
 cell_gds = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -166,6 +173,7 @@ $(1)-cts: $(BUILD)/$(1)/cts.odb
 $(1)-global_route: $(BUILD)/$(1)/global_route.odb
 $(1)-route: $(BUILD)/$(1)/route.odb
 $(1)-eco: $(BUILD)/$(1)/eco.odb
+$(1)-reroute: $(BUILD)/$(1)/reroute.odb
 $(1)-final: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png
 $(1)-views: $(foreach corner,SS TT FF,$(BUILD)/$(1)/views/$(design_$(1))_$(corner).lib)
 
@@ -204,10 +212,16 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
 	done
 	@touch $(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco.spef
 
-$(eval $(call stamp,$(1),final,$(BUILD)/$(1)/eco.odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/finish.tcl))
+$(eval $(call stamp,$(1),reroute,$(BUILD)/$(1)/eco.odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/reroute.tcl,$(threads_$(1))))
+$(BUILD)/$(1)/reroute.odb: $(BUILD)/$(1)/reroute.hash
+	@echo "== $(1) reroute"
+	$(call run,$(1),reroute) env IN_DB=$(BUILD)/$(1)/eco.odb $$($(1)_env) \
+	  $(openroad) -log $(BUILD)/$(1)/reroute.log flow/reroute.tcl
+
+$(eval $(call stamp,$(1),final,$(BUILD)/$(1)/$(final_input_$(1)).odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/finish.tcl))
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.hash
 	@echo "== $(1) final"
-	$(call run,$(1),final) env IN_DB=$(BUILD)/$(1)/eco.odb $$($(1)_env) \
+	$(call run,$(1),final) env IN_DB=$(BUILD)/$(1)/$(final_input_$(1)).odb $$($(1)_env) \
 	  $(openroad) -log $(BUILD)/$(1)/final.log flow/finish.tcl
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/stream.py $(gds_$(1))
