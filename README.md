@@ -10,8 +10,8 @@ The design is not signed off. The figures below name the run of the run table (`
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, lane | 1.125 GHz, SS 0.63 V 100 C, hold at FF | sign-off on the final database: +9.5 ps setup at SS, -30.6 ps hold at FF on input ports, 0 DRC markers | r10 |
-| core clock, hub | as above | sign-off on the final database: -3.7 ps setup at SS, -2.0 ps hold at FF, 0 DRC markers | r10 |
+| core clock, lane | 1.125 GHz, SS 0.63 V 100 C, hold at FF | sign-off on the final database: setup met, hold -4.7 ps at FF on one endpoint (`phy_valid`), 0 routing markers | r11 |
+| core clock, hub | as above | sign-off on the final database: +6.4 ps setup at SS, hold -5.9 ps at SS and -5.8 ps at FF (16 endpoints), 0 routing markers | r11 |
 | core clock, top | as above | sign-off on the final database: setup met, hold -1.1 ps at SS and -1.2 ps at FF; 11 routing markers after the ECO | r10 |
 | setup and hold with extracted parasitics, flat | met at SS and FF, both modes | -28.9 ps setup and -1.1 ps hold at SS, -12.6 ps hold at FF, on the final netlists of every level | `make flat-timing`, r10 |
 | clock insertion at port registers | one common target, 350 ps | 332 ps lane, 365 ps hub at SS in sign-off; in flat timing the lanes reach their port registers 330 to 332 ps and the hub 361 ps after their pins, the pins spread over 23.0 ps | r10 |
