@@ -259,3 +259,102 @@ One row per run that reached a stage worth recording. WNS and TNS are setup figu
      - 0
      -
      -
+   * - r11_slvt_tree_budgets
+     - f4606bf
+     - lane
+     - detailed route, 25 ps minimum input delay, refused by sign-off
+     - +18.0
+     - 0
+     - +0.8
+     - 0
+     - 0
+     -
+     -
+   * - r11_slvt_tree_budgets
+     - 0bf5600
+     - lane
+     - global route
+     - +2.5
+     - 0
+     - -14.7
+     - 0
+     -
+     -
+     -
+   * - r11_slvt_tree_budgets
+     - 0bf5600
+     - lane
+     - detailed route
+     - +13.5
+     - 0
+     - -20.9
+     - 0
+     - 0
+     -
+     -
+   * - r11_slvt_tree_budgets
+     - 04ed67b
+     - lane
+     - ECO, three sessions
+     - +7.1
+     - 0
+     - -1.1
+     - 0
+     - 0 (66 in sign-off)
+     -
+     -
+   * - r11_slvt_tree_budgets
+     - 74ee291
+     - lane
+     - whole reroute, final
+     - +9.3
+     - 0
+     - -3.6
+     - 0
+     - 0
+     -
+     - 2,727
+   * - r11_slvt_tree_budgets
+     - cb621b3
+     - hub
+     - global route
+     - +10.2
+     - 0
+     - +8.8
+     - 0
+     -
+     -
+     -
+   * - r11_slvt_tree_budgets
+     - cb621b3
+     - hub
+     - detailed route, final (ECO dropped)
+     - -1.2
+     - -1.2
+     - -1.1
+     - 0
+     - 0
+     -
+     - 3,854
+   * - r11_slvt_tree_budgets
+     - 74ee291
+     - top
+     - global route
+     - +6.6
+     - 0
+     - +2.8
+     - 0
+     -
+     -
+     -
+   * - r11_slvt_tree_budgets
+     - 74ee291
+     - top
+     - detailed route, final (ECO passed it on)
+     - +27.2
+     - 0
+     - +13.6
+     - 0
+     - 1
+     -
+     -
