@@ -211,7 +211,7 @@ Sign-off, top (``signoff run signoff/bert_top.toml``, recorded): setup +27.2 ps 
   OPEN  levels       0 of 2 items passed
         fail bert_lane: build/signoff/bert_lane/report.json says OPEN
 
-The first run's verdict read FAIL only because four pending rows (slack, electrical, LVS and DRC) had nothing left under them; they were removed. The gate copies cut the clock pins over 60 ps from 153 to 23; the worst, 186 ps at ``m_axis_tvalid_reg/CLK``, was not traced in this run.
+The first run's verdict read FAIL only because four pending rows (slack, electrical, LVS and DRC) had nothing left under them; they were removed, and a second whole run on the same database read ``SIGNOFF OPEN bert_top (not signed off): 26 passed; open: routing, clocks, levels``. The gate copies cut the clock pins over 60 ps from 153 to 23; the worst, 186 ps at ``m_axis_tvalid_reg/CLK``, was not traced in this run.
 
 Own checks on the final netlists and extracted parasitics of every level:
 
@@ -221,7 +221,8 @@ Own checks on the final netlists and extracted parasitics of every level:
 * ``make scan-shift-lane``, ``-hub``, ``-top``: PASS, 16, 24 and 100 chains.
 * ``make check-floorplan-top``: PASS, 142 items, channels 5.98 to 6.01 um, aspect 1.34.
 * ``make reset-xsim``: PASS, 11 outputs over 537 cycles.
-* CI (``.ci/run`` on a clean clone of commit 57d681c, empty HOME): passed in 1,010 s.
+* ``make bank-latency``: PASS, the proof took 100 s and the cover 2 s; read data is in the hub input register four cycles after the request for every bank.
+* CI (``.ci/run`` on a clean clone, empty HOME): passed in 1,010 s at commit 57d681c and in 758 s at commit 4842f57.
 
 Surviving mutants, which still want better tests: the lane's survivors 15 (scan enable of ``u_datapath_gate`` inverted), 26 (``partition_reset`` constant in the logic of ``field_locked``) and 96 (``u_d102.reference_valid`` stuck at 1); the hub's 30 (``lost != 32'hFFFF_FFFF`` stuck at 1) and 95 (``core_reset`` constant in the logic of ``reg_ack``); the top's 9 (bit 24 of ``trigger_index``), 28 (a clock gate's scan enable stuck at 1), 102 (``partition_reset`` constant in ``snapshot_take``) and 106 (``selected_full`` stuck at 0 in the histogram).
 
@@ -229,7 +230,6 @@ Surviving mutants, which still want better tests: the lane's survivors 15 (scan 
 Not run or not checked
 ----------------------
 
-* BANKLATENCY
 * The top's first sign-off run was stopped at equivalence when a trial stage was about to rewrite its final database; the recorded runs are the ones named above, each on the database that stands.
 * ``make signoff`` from a clean checkout was not run as one command; every level was built from an empty build folder by the stage targets, and each ``signoff run`` and own check was started by hand.
 * The clock slew at ``m_axis_tvalid_reg`` and the 23 other top clock pins over 60 ps, the flat setup miss on the register bus to lane 2 and the lanes' short insertion were read, not traced to a fix.

@@ -32,7 +32,7 @@ The design is not signed off. The figures below name the run of the run table (`
 
 ## Status
 
-Open items stand in `signoff/pending` with their figures. In run r11 every level was built from an empty build folder by `make`, to a routed database, GDS and views, and a full `signoff run` on each is recorded in `runs/signoff.csv`. The lane passes 26 checks and misses only hold, by 4.7 ps at FF on one endpoint (`phy_valid` to `in_valid_reg`); its ECO repaired hold on its PHY inputs from -20.9 ps, and a whole reroute after it cleared 66 routing markers that the ECO's held wires had hidden. The hub passes 25 and misses hold by 5.9 ps on 16 endpoints and the 320 ps slew limit at 2 pins by up to 6.3 ps; its ECO left 4 routing markers after its third session and was dropped, so its final database is its detailed route. The top meets setup (+27.2 ps) and hold (+13.6 ps) at every corner, and passes LVS, DRC, IR drop, electrical, equivalence, crossings, gate-level simulation, coverage and mutants. It is open on routing (one short of `readout_data[61]` into the hub's M6 obstruction), on clock slew (23 of 1,855 clock pins over 60 ps, worst 186 ps) and on levels, since the lane's and the hub's runs are open. Flat timing across the final netlists misses setup by 5.4 ps on the register bus to lane 2 and hold by 1.1 ps inside the hub, and idle power is 17.2% of full load against 15%. `make signoff` has not been run from a clean checkout as one command. Surviving mutants are listed in the record of r11; they still want better tests.
+Open items stand in `signoff/pending` with their figures. In run r11 every level was built from an empty build folder by `make`, to a routed database, GDS and views, and a full `signoff run` on each is recorded in `runs/signoff.csv`. The lane passes 26 checks and misses only hold, by 4.7 ps at FF on one endpoint (`phy_valid` to `in_valid_reg`); its ECO repaired hold on its PHY inputs from -20.9 ps, and a whole reroute after it cleared 66 routing markers that the ECO's held wires had hidden. The hub passes 25 and misses hold by 5.9 ps on 16 endpoints and the 320 ps slew limit at 2 pins by up to 6.3 ps; its ECO left 4 routing markers after its third session and was dropped, so its final database is its detailed route. The top passes 26 checks: it meets setup (+27.2 ps) and hold (+13.6 ps) at every corner, and passes LVS, DRC, IR drop, electrical, equivalence, crossings, gate-level simulation, coverage and mutants. It is open on routing (one short of `readout_data[61]` into the hub's M6 obstruction), on clock slew (23 of 1,855 clock pins over 60 ps, worst 186 ps) and on levels, since the lane's and the hub's runs are open. Flat timing across the final netlists misses setup by 5.4 ps on the register bus to lane 2 and hold by 1.1 ps inside the hub, and idle power is 17.2% of full load against 15%. `make signoff` has not been run from a clean checkout as one command. Surviving mutants are listed in the record of r11; they still want better tests.
 
 ## RTL freeze
 
