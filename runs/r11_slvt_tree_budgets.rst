@@ -219,7 +219,7 @@ Own checks on the final netlists and extracted parasitics of every level:
 * ``make idle-power``: FAIL, 17.2% (5.51 of 32.06 mW) against 15%.
 * ``make vt-share``: PASS, SLVT 17.6% lane, 14.9% hub, 13.6% top.
 * ``make scan-shift-lane``, ``-hub``, ``-top``: PASS, 16, 24 and 100 chains.
-* ``make check-floorplan-top``: PASS, 142 items, channels 5.98 to 6.01 um, aspect 1.34.
+* ``make check-floorplan-lane``, ``-hub``, ``-top``: PASS, 44, 49 and 142 items; the top's channels 5.98 to 6.01 um, aspect 1.34.
 * ``make reset-xsim``: PASS, 11 outputs over 537 cycles.
 * ``make bank-latency``: PASS, the proof took 100 s and the cover 2 s; read data is in the hub input register four cycles after the request for every bank.
 * CI (``.ci/run`` on a clean clone, empty HOME): passed in 1,010 s at commit 57d681c and in 758 s at commit 4842f57.
