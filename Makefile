@@ -157,11 +157,14 @@ $(foreach name,$(LEVELS),$(eval $(call level_rules,$(name))))
 
 back_scripts := $(setup_scripts) flow/corners.tcl flow/reports.tcl flow/netlist_names.tcl
 
-# The database that the final stage takes: the ECO's, or for the lane a whole
-# detailed route of it (flow/reroute.tcl), whose router judges the rerouted
-# nets against every other net again.
+# The database that the final stage takes: the ECO's, or for the partitions a
+# whole detailed route of it (flow/reroute.tcl), whose router judges the
+# rerouted nets against every other net again. Where the reroute follows, the
+# ECO keeps its repair with the markers that its held-wire route leaves (the
+# hub's marker sessions left 4 in r11 and dropped it); the top, whose ECO
+# found nothing to mend in r11, keeps the marker sessions.
 final_input_lane := reroute
-final_input_hub := eco
+final_input_hub := reroute
 final_input_top := eco
 
 # The top's long nets get repeaters once its tree is built.
@@ -197,10 +200,11 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash
 	$(call run,$(1),route) env IN_DB=$(BUILD)/$(1)/global_route.odb $$($(1)_env) \
 	  $(openroad) -log $(BUILD)/$(1)/route.log flow/detail_route.tcl
 
-$(eval $(call stamp,$(1),eco,$(BUILD)/$(1)/route.odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/eco.tcl flow/eco_routing.tcl flow/eco_markers.tcl,$(threads_$(1))))
+$(eval $(call stamp,$(1),eco,$(BUILD)/$(1)/route.odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/eco.tcl flow/eco_routing.tcl flow/eco_markers.tcl,$(threads_$(1)) $(final_input_$(1))))
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
 	@echo "== $(1) eco"
 	$(call run,$(1),eco) env IN_DB=$(BUILD)/$(1)/route.odb IN_SPEF=$(BUILD)/$(1)/route.spef $$($(1)_env) \
+	  ECO_REROUTE=$(if $(filter reroute,$(final_input_$(1))),1,0) \
 	  $(openroad) -log $(BUILD)/$(1)/eco.log flow/eco.tcl
 	@while [ -f $(BUILD)/$(1)/eco_next_round ]; do \
 	  round=$$$$(cat $(BUILD)/$(1)/eco_next_round); \
@@ -210,6 +214,7 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
 	    env IN_DB=$(BUILD)/$(1)/route.odb IN_SPEF=$(BUILD)/$(1)/route.spef $$($(1)_env) \
 	    $(openroad) -log $(BUILD)/$(1)/eco_round_$$$$round.log flow/eco_markers.tcl || exit 1; \
 	done
+	@if [ -f $(BUILD)/$(1)/eco_dropped ]; then echo "WARNING $(1): $$$$(cat $(BUILD)/$(1)/eco_dropped)"; fi
 	@touch $(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco.spef
 
 $(eval $(call stamp,$(1),reroute,$(BUILD)/$(1)/eco.odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/reroute.tcl,$(threads_$(1))))
@@ -269,8 +274,19 @@ signoff-hub: $(BUILD)/hub/final.gds $(BUILD)/hub/views/bert_hub_TT.lib
 signoff-top: $(BUILD)/top/final.gds signoff-lane signoff-hub
 	signoff run signoff/bert_top.toml -j $(JOBS) --out $(SIGNOFF_OUT)/bert_top
 
+# Every own check runs (-k) even where one fails; then the summary names each
+# dropped ECO repair, and make fails if a check failed.
 signoff: signoff-top
-	$(MAKE) reset-xsim scan-shift-lane scan-shift-hub scan-shift-top bank-latency vt-share flat-timing idle-power
+	@status=0; $(MAKE) -k reset-xsim scan-shift-lane scan-shift-hub scan-shift-top bank-latency vt-share \
+	  flat-timing idle-power || status=1; \
+	for name in $(LEVELS); do \
+	  if [ -f $(BUILD)/$$name/eco_dropped ]; then echo "WARNING $$name: $$(cat $(BUILD)/$$name/eco_dropped)"; fi; \
+	done; \
+	for name in lane hub top; do \
+	  python3 -c "import json,sys; print('bert_$$name: SIGNOFF', json.load(open(sys.argv[1]))['verdict'])" \
+	    $(SIGNOFF_OUT)/bert_$$name/report.json || status=1; \
+	done; \
+	[ $$status -eq 0 ] || { echo "make signoff: an own check failed"; exit 1; }
 
 ci-place: $(BUILD)/lane/global_place.odb
 	@echo "== lane placement checks"

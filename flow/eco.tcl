@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/reports.tcl
 source $::env(FLOW_DIR)/eco_routing.tcl
 
-file delete -force $out/eco_next_round
+file delete -force $out/eco_next_round $out/eco_dropped
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -12,8 +12,28 @@ foreach corner $corners {
   read_spef -corner $corner $::env(IN_SPEF)
 }
 
-# violations left on the routed database
+# insertion delay on the routed database
+# The tree stage adds delay stages at the clock pin until its estimate puts the
+# port registers within 10 ps of the common target, but the lane's routed
+# clock came out 11 ps earlier than that estimate in r11 (338 ps against 349)
+# and flat timing read 327 ps. With the extracted clock, a partition whose
+# port registers sit more than 5 ps before the target gets more delay stages
+# of the same kind beside its clock pin until they reach it.
 set violations {}
+if {$level ne "top"} {
+  set target $::env(CLOCK_INSERTION)
+  set box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {min(max([$box xCenter], [$core xMin]), [$core xMax]) / double($dbu)}] \
+    [expr {min(max([$box yCenter], [$core yMin]), [$core yMax]) / double($dbu)}]]
+  set port_mean [lindex [dict get [clock_insertion] core_clk SS] 3]
+  if {$target - $port_mean > 5.0} {
+    lappend violations "insertion delay short of $target ps"
+  }
+}
+
+# violations left on the routed database
 dict for {corner slacks} [slack_summary] {
   lassign $slacks setup tns hold
   if {$setup < 0.0} {
@@ -72,6 +92,32 @@ foreach inst [$block getInsts] {
 remove_fillers
 est::set_parasitics_src placement
 global_route -start_incremental
+
+# delay stages at the clock pin, ahead of the repair
+if {[lsearch -glob $violations "insertion delay*"] >= 0} {
+  set stages 0
+  while {$port_mean < $target && $stages < 4} {
+    incr stages
+    set loads {}
+    foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [sta::find_pin [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+      }
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $loads -location $location \
+      -buffer_name core_clk_eco_delay_$stages -net_name core_clk_eco_delayed_$stages
+    set port_mean [lindex [dict get [clock_insertion] core_clk SS] 3]
+  }
+  puts [format "eco: core_clk port registers at %.1f ps after %d more delay stages, target %.1f ps" \
+    $port_mean $stages $target]
+  # The port budgets count from the mean arrival, which has moved.
+  read_constraints
+  dict for {corner slacks} [slack_summary] {
+    if {[lindex $slacks 0] < 0.0 && "setup at $corner" ni $violations} {
+      lappend violations "setup at $corner"
+    }
+  }
+}
 
 # repair
 # The resizer's repair_design stops with RSZ-0074 on local nets here, so a
@@ -197,10 +243,17 @@ proc swap_hold_buffers {pin} {
   return $swapped
 }
 
+# Paths from the partition's input ports keep 15 ps: their budgets count
+# from a register near the mean arrival, which sign-off chooses on its own
+# extraction, and in r11 it read the hub's scan_in and trigger_in paths 5 to
+# 11 ps worse than the flow (hold -5.9 ps at SS where the flow had over +5).
 for {set round 1} {$round <= 6} {incr round} {
   set pins {}
-  foreach path [find_timing_paths -path_delay min -slack_max 5 -group_path_count 1000 -endpoint_path_count 1] {
-    lappend pins [$path pin]
+  foreach path [find_timing_paths -path_delay min -slack_max 15 -group_path_count 1000 -endpoint_path_count 1] {
+    set margin [expr {[[get_property $path startpoint] is_top_level_port] ? 15.0 : 5.0}]
+    if {[get_property $path slack] < $margin} {
+      lappend pins [$path pin]
+    }
   }
   set endpoints {}
   set tight {}
@@ -271,12 +324,8 @@ dict for {name pins} $after {
 }
 global_route -end_incremental -congestion_report_file $out/eco_congestion_final.rpt
 
-set neighbours [route_neighbours $block $rerouted]
-foreach name $neighbours {
-  odb::dbWire_destroy [[$block findNet $name] getWire]
-  dict set rerouted $name 1
-}
-puts "eco: $touched repaired nets and [llength $neighbours] neighbours rerouted"
+lassign [free_with_neighbours $block $rerouted] rerouted neighbours
+puts "eco: $touched repaired nets and $neighbours neighbours rerouted"
 
 # detailed routing
 # The router runs once: a second run in the same session starts from its own
@@ -288,6 +337,19 @@ puts "eco: [dict size $rerouted] nets routed, [dict size $held] nets hold their 
 detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 6 -verbose 1
 release_wires $block $held
 set markers [route_markers $out/eco_drc.rpt]
+
+# A level whose ECO is followed by a whole detailed route (the reroute stage,
+# where make sets ECO_REROUTE) keeps the repair with its markers: that route
+# takes every net again from its guides and judges each pair of nets, which
+# the held-wire route here cannot.
+if {$markers > 0 && [info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)} {
+  puts "eco: the repair leaves $markers DRC markers, which the whole reroute that follows routes again"
+  global_connect
+  write_db $out/eco.odb
+  extract_corners $out/eco.spef
+  stage_reports eco
+  exit
+}
 
 # A repair that leaves DRC markers goes on in the next session of the stage
 # (eco_markers.tcl, which make runs while the file eco_next_round names a

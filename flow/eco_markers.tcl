@@ -23,18 +23,10 @@ read_constraints
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # nets at the markers, and wires within 0.3 um of them
-set rerouted {}
-foreach name [nets_at_markers $block $out/eco_drc_round_$previous.rpt 300] {
-  odb::dbWire_destroy [[$block findNet $name] getWire]
-  dict set rerouted $name 1
-}
+set rerouted [free_nets $block [nets_at_markers $block $out/eco_drc_round_$previous.rpt 300] {}]
 set at_markers [dict size $rerouted]
-set neighbours [route_neighbours $block $rerouted]
-foreach name $neighbours {
-  odb::dbWire_destroy [[$block findNet $name] getWire]
-  dict set rerouted $name 1
-}
-puts "eco: round $round: $at_markers nets at the markers and [llength $neighbours] neighbours rerouted"
+lassign [free_with_neighbours $block $rerouted] rerouted neighbours
+puts "eco: round $round: $at_markers nets at the markers and $neighbours neighbours rerouted"
 
 set held [hold_wires $block $rerouted]
 puts "eco: round $round: [dict size $rerouted] nets routed, [dict size $held] nets hold their wires"
@@ -63,7 +55,12 @@ if {$round < $last_round} {
 
 # A repair that still leaves DRC markers is dropped, and the routed database
 # passes unchanged with its timing misses.
-puts "eco: round $round leaves $markers DRC markers, so the repair is dropped and the routed database passes unchanged"
+set message "eco: round $round leaves $markers DRC markers, so the repair is dropped and the routed database passes unchanged with its timing misses"
+puts $message
+# make prints this file after the stage, and make signoff at its end.
+set dropped [open $out/eco_dropped w]
+puts $dropped $message
+close $dropped
 file copy -force $report $out/eco_dropped_drc.rpt
 file copy -force $::env(IN_DB) $out/eco.odb
 file copy -force $::env(IN_SPEF) $out/eco.spef

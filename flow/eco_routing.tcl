@@ -1,11 +1,71 @@
 # Procedures that the ECO stage's sessions share: the neighbours of rerouted
 # nets, and the held wires of every other net while the router runs.
 
+# wire shapes
+# The routed signal nets outside skip (a dict of names) with a wire shape,
+# vias left out, for which the command prefix test returns true when given
+# the shape's layer name and box (database units).
+proc nets_with_shapes {block skip test} {
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set found_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $skip [$net getName]] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set found 0
+    set iterator [odb::dbWirePathItr]
+    $iterator begin [$net getWire]
+    while {!$found && [$iterator getNextPath $path]} {
+      while {!$found && [$iterator getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          continue
+        }
+        set found [{*}$test [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+    if {$found} {
+      lappend found_nets [$net getName]
+    }
+  }
+  return $found_nets
+}
+
+# Nets lose their wires and join the rerouted ones (a dict of names).
+proc free_nets {block names rerouted} {
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    dict set rerouted $name 1
+  }
+  return $rerouted
+}
+
 # neighbours
 # A held net cannot give way, and the router does not judge every rule against
 # obstructions (a corner spacing on the lane's M2). So every net with wires
 # inside the global routes of the repaired nets, on the same layer, is routed
 # again with them.
+proc in_tile_areas {areas tile layer x1 y1 x2 y2} {
+  for {set x [expr {$x1 / $tile}]} {$x <= $x2 / $tile} {incr x} {
+    for {set y [expr {$y1 / $tile}]} {$y <= $y2 / $tile} {incr y} {
+      if {![dict exists $areas "$layer $x $y"]} {
+        continue
+      }
+      foreach area [dict get $areas "$layer $x $y"] {
+        lassign $area ax1 ay1 ax2 ay2
+        if {$x1 <= $ax2 && $x2 >= $ax1 && $y1 <= $ay2 && $y2 >= $ay1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 proc route_neighbours {block rerouted} {
   set tile 2000
   set areas {}
@@ -21,48 +81,14 @@ proc route_neighbours {block rerouted} {
       }
     }
   }
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set neighbours {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $rerouted [$net getName]] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set found 0
-    set iterator [odb::dbWirePathItr]
-    $iterator begin [$net getWire]
-    while {!$found && [$iterator getNextPath $path]} {
-      while {!$found && [$iterator getNextShape $path_shape]} {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if {[$shape isVia]} {
-          continue
-        }
-        set layer [[$shape getTechLayer] getName]
-        set x1 [$shape xMin]
-        set y1 [$shape yMin]
-        set x2 [$shape xMax]
-        set y2 [$shape yMax]
-        for {set x [expr {$x1 / $tile}]} {!$found && $x <= $x2 / $tile} {incr x} {
-          for {set y [expr {$y1 / $tile}]} {!$found && $y <= $y2 / $tile} {incr y} {
-            if {![dict exists $areas "$layer $x $y"]} {
-              continue
-            }
-            foreach area [dict get $areas "$layer $x $y"] {
-              lassign $area ax1 ay1 ax2 ay2
-              if {$x1 <= $ax2 && $x2 >= $ax1 && $y1 <= $ay2 && $y2 >= $ay1} {
-                set found 1
-                break
-              }
-            }
-          }
-        }
-      }
-    }
-    if {$found} {
-      lappend neighbours [$net getName]
-    }
-  }
-  return $neighbours
+  return [nets_with_shapes $block $rerouted [list in_tile_areas $areas $tile]]
+}
+
+# The rerouted nets' neighbours lose their wires and join them; returns the
+# rerouted nets and the number of neighbours.
+proc free_with_neighbours {block rerouted} {
+  set neighbours [route_neighbours $block $rerouted]
+  return [list [free_nets $block $neighbours $rerouted] [llength $neighbours]]
 }
 
 # held wires
@@ -143,6 +169,16 @@ proc release_wires {block held} {
 
 
 # markers
+proc on_markers {markers layer x1 y1 x2 y2} {
+  foreach marker $markers {
+    lassign $marker mlayer mx1 my1 mx2 my2
+    if {$layer eq $mlayer && $x1 <= $mx2 && $x2 >= $mx1 && $y1 <= $my2 && $y2 >= $my1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # The routed signal nets at each marker of a report of the detailed router:
 # those that it names, and those with a wire on its layer within margin
 # (database units) of it, which were held as obstructions when it was found.
@@ -173,35 +209,8 @@ proc nets_at_markers {block report margin} {
       dict set nets $name 1
     }
   }
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $nets [$net getName]]} {
-      continue
-    }
-    set found 0
-    set iterator [odb::dbWirePathItr]
-    $iterator begin [$net getWire]
-    while {!$found && [$iterator getNextPath $path]} {
-      while {!$found && [$iterator getNextShape $path_shape]} {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if {[$shape isVia]} {
-          continue
-        }
-        set layer [[$shape getTechLayer] getName]
-        foreach marker $markers {
-          lassign $marker mlayer mx1 my1 mx2 my2
-          if {$layer eq $mlayer && [$shape xMin] <= $mx2 && [$shape xMax] >= $mx1 \
-                && [$shape yMin] <= $my2 && [$shape yMax] >= $my1} {
-            set found 1
-            break
-          }
-        }
-      }
-    }
-    if {$found} {
-      dict set nets [$net getName] 1
-    }
+  foreach name [nets_with_shapes $block $nets [list on_markers $markers]] {
+    dict set nets $name 1
   }
   return [dict keys $nets]
 }
