@@ -167,8 +167,9 @@ final_input_lane := reroute
 final_input_hub := reroute
 final_input_top := eco
 
-# The top's long nets get repeaters once its tree is built.
-post_cts_top := flow/top_repeaters.tcl
+# Once the top's tree is built, its far clock leaves move to their registers,
+# M7 is blocked over the partitions' M6 pins, and its long nets get repeaters.
+post_cts_top := flow/top_post_cts.tcl
 cell_gds = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 define back_rules
