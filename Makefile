@@ -16,7 +16,7 @@ export SRAMS := fakeram_256x64 fakeram_256x128
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
 LEVELS := lane hub top
-STAGES := synth floorplan pdn global_place place cts global_route route eco reroute final views
+STAGES := synth floorplan pdn global_place place cts global_route route balance eco reroute final views
 
 # clock tree
 export CLOCK_INSERTION := 350
@@ -163,6 +163,12 @@ back_scripts := $(setup_scripts) flow/corners.tcl flow/reports.tcl flow/netlist_
 # ECO keeps its repair with the markers that its held-wire route leaves (the
 # hub's marker sessions left 4 in r11 and dropped it); the top, whose ECO
 # found nothing to mend in r11, keeps the marker sessions.
+# The top's partition clock pins are balanced on its routed database
+# (flow/top_balance.tcl) before the ECO.
+eco_input_lane := route
+eco_input_hub := route
+eco_input_top := balance
+
 final_input_lane := reroute
 final_input_hub := reroute
 final_input_top := eco
@@ -176,6 +182,7 @@ define back_rules
 $(1)-cts: $(BUILD)/$(1)/cts.odb
 $(1)-global_route: $(BUILD)/$(1)/global_route.odb
 $(1)-route: $(BUILD)/$(1)/route.odb
+$(1)-balance: $(BUILD)/$(1)/balance.odb
 $(1)-eco: $(BUILD)/$(1)/eco.odb
 $(1)-reroute: $(BUILD)/$(1)/reroute.odb
 $(1)-final: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png
@@ -201,10 +208,24 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash
 	$(call run,$(1),route) env IN_DB=$(BUILD)/$(1)/global_route.odb $$($(1)_env) \
 	  $(openroad) -log $(BUILD)/$(1)/route.log flow/detail_route.tcl
 
-$(eval $(call stamp,$(1),eco,$(BUILD)/$(1)/route.odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/eco.tcl flow/eco_routing.tcl flow/eco_markers.tcl,$(threads_$(1)) $(final_input_$(1))))
+$(eval $(call stamp,$(1),balance,$(BUILD)/$(1)/route.odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/top_balance.tcl flow/eco_routing.tcl,$(threads_$(1))))
+$(BUILD)/$(1)/balance.odb: $(BUILD)/$(1)/balance.hash
+	@rm -f $(BUILD)/$(1)/balance_dropped
+	@for round in 1 2 3; do \
+	  if [ $$$$round -eq 1 ]; then input=$(BUILD)/$(1)/route; else input=$(BUILD)/$(1)/balance_$$$$((round - 1)); fi; \
+	  echo "== $(1) balance round $$$$round"; \
+	  /usr/bin/time -f "%e s, %M kB peak" -o $(BUILD)/$(1)/balance_$$$$round.time \
+	    env BALANCE_ROUND=$$$$round IN_DB=$$$$input.odb IN_SPEF=$$$$input.spef $$($(1)_env) \
+	    $(openroad) -log $(BUILD)/$(1)/balance_$$$$round.log flow/top_balance.tcl || exit 1; \
+	done
+	@cp $(BUILD)/$(1)/balance_3.odb $(BUILD)/$(1)/balance.odb
+	@cp $(BUILD)/$(1)/balance_3.spef $(BUILD)/$(1)/balance.spef
+	@if [ -f $(BUILD)/$(1)/balance_dropped ]; then echo "WARNING $(1): $$$$(cat $(BUILD)/$(1)/balance_dropped)"; fi
+
+$(eval $(call stamp,$(1),eco,$(BUILD)/$(1)/$(eco_input_$(1)).odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/eco.tcl flow/eco_routing.tcl flow/eco_markers.tcl,$(threads_$(1)) $(final_input_$(1))))
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
 	@echo "== $(1) eco"
-	$(call run,$(1),eco) env IN_DB=$(BUILD)/$(1)/route.odb IN_SPEF=$(BUILD)/$(1)/route.spef $$($(1)_env) \
+	$(call run,$(1),eco) env IN_DB=$(BUILD)/$(1)/$(eco_input_$(1)).odb IN_SPEF=$(BUILD)/$(1)/$(eco_input_$(1)).spef $$($(1)_env) \
 	  ECO_REROUTE=$(if $(filter reroute,$(final_input_$(1))),1,0) \
 	  $(openroad) -log $(BUILD)/$(1)/eco.log flow/eco.tcl
 	@while [ -f $(BUILD)/$(1)/eco_next_round ]; do \
@@ -212,7 +233,7 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
 	  [ "$$$$round" -le 3 ] || { echo "eco: round $$$$round is past the last"; exit 1; }; \
 	  echo "== $(1) eco round $$$$round"; \
 	  /usr/bin/time -f "%e s, %M kB peak" -o $(BUILD)/$(1)/eco_round_$$$$round.time \
-	    env IN_DB=$(BUILD)/$(1)/route.odb IN_SPEF=$(BUILD)/$(1)/route.spef $$($(1)_env) \
+	    env IN_DB=$(BUILD)/$(1)/$(eco_input_$(1)).odb IN_SPEF=$(BUILD)/$(1)/$(eco_input_$(1)).spef $$($(1)_env) \
 	    $(openroad) -log $(BUILD)/$(1)/eco_round_$$$$round.log flow/eco_markers.tcl || exit 1; \
 	done
 	@if [ -f $(BUILD)/$(1)/eco_dropped ]; then echo "WARNING $(1): $$$$(cat $(BUILD)/$(1)/eco_dropped)"; fi
@@ -281,7 +302,9 @@ signoff: signoff-top
 	@status=0; $(MAKE) -k reset-xsim scan-shift-lane scan-shift-hub scan-shift-top bank-latency vt-share \
 	  flat-timing idle-power || status=1; \
 	for name in $(LEVELS); do \
-	  if [ -f $(BUILD)/$$name/eco_dropped ]; then echo "WARNING $$name: $$(cat $(BUILD)/$$name/eco_dropped)"; fi; \
+	  for file in $(BUILD)/$$name/eco_dropped $(BUILD)/$$name/balance_dropped; do \
+	    if [ -f $$file ]; then echo "WARNING $$name: $$(cat $$file)"; fi; \
+	  done; \
 	done; \
 	for name in lane hub top; do \
 	  python3 -c "import json,sys; print('bert_$$name: SIGNOFF', json.load(open(sys.argv[1]))['verdict'])" \

@@ -1,0 +1,188 @@
+# Partition clock pins on the routed top. The tree stage sizes the buffer
+# beside each partition clock pin on placement estimates, and in r11 the
+# routed pins spread over 30 ps at SS against the 5 ps window. Placement
+# estimates of new or moved nets on a routed database were off by 20 ps and
+# more in trials, while resizing a buffer on its extracted nets was within
+# 1 ps. So the first two rounds put delay stages in front of the early pins'
+# buffers by the measured shortfall, and the third, on the second round's
+# extraction, only resizes the buffers. Each round routes the changed nets
+# while every other net holds its wires, in a session of its own.
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/reports.tcl
+source $::env(FLOW_DIR)/eco_routing.tcl
+
+set round $::env(BALANCE_ROUND)
+set result $out/balance_$round
+read_db $::env(IN_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+foreach corner $corners {
+  read_spef -corner $corner $::env(IN_SPEF)
+}
+
+proc pin_arrival {pin} {
+  sta::worst_slack_cmd max
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {1e12 * [dict get [lindex $arrival 1] SS]}]
+}
+
+proc pin_arrivals {leaves} {
+  return [lmap {leaf pin} $leaves {pin_arrival $pin}]
+}
+
+proc spread_of {arrivals} {
+  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+
+proc report_pins {text arrivals} {
+  puts [format "balance: round %s: partition clock pins %s at %s ps, spread %.1f ps" $::round $text \
+    [join [lmap arrival $arrivals {format %.1f $arrival}] " "] [spread_of $arrivals]]
+}
+
+proc pass_through {} {
+  file copy -force $::env(IN_DB) $::result.odb
+  file copy -force $::env(IN_SPEF) $::result.spef
+  exit
+}
+
+# partition leaves
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [string match fakeram* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set driver [[[$inst findITerm core_clk] getNet] getFirstOutput]
+  lappend leaves [$driver getInst] [sta::find_pin [$inst getName]/core_clk]
+}
+set arrivals [pin_arrivals $leaves]
+report_pins routed $arrivals
+if {[spread_of $arrivals] <= ($round < 3 ? 5.0 : 2.0)} {
+  puts "balance: round $round: nothing to do, the routed database passes unchanged"
+  pass_through
+}
+
+# pin signatures before the change
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+proc signatures {block} {
+  set signatures {}
+  foreach net [$block getNets] {
+    dict set signatures [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getInst] getLocation]}]]
+  }
+  return $signatures
+}
+set before [signatures $block]
+est::set_parasitics_src placement
+global_route -start_incremental
+
+# delay stages
+# A BUFx2 stage on a short net adds about 14 ps at SS.
+if {$round < 3} {
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  foreach {leaf pin} $leaves arrival $arrivals {
+    set stages [expr {int(round(($latest - $arrival) / 14.0))}]
+    lassign [$leaf getLocation] x y
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [sta::find_pin [$leaf getName]/A] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name [$leaf getName]_delay_${round}_$stage -net_name [$leaf getName]_delayed_${round}_$stage
+    }
+    puts [format "balance: round $round: %s takes %d delay stages for %.1f ps" [$leaf getName] $stages [expr {$latest - $arrival}]]
+  }
+}
+
+# leaf sizes
+# SLVT only, like the rest of the tree, so that the pins keep together at
+# every corner. Each buffer takes the size that brings its pin nearest the
+# latest pin's earliest arrival.
+if {$round == 3} {
+  set sizes [lmap size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10} {string cat $size _ASAP7_75t_SL}]
+  set choices {}
+  foreach {leaf pin} $leaves {
+    set original [[$leaf getMaster] getName]
+    foreach master $sizes {
+      $leaf swapMaster [[ord::get_db] findMaster $master]
+      dict set choices $leaf $master [pin_arrival $pin]
+    }
+    $leaf swapMaster [[ord::get_db] findMaster $original]
+  }
+  set wanted 0.0
+  dict for {leaf by_master} $choices {
+    set wanted [expr {max($wanted, [tcl::mathfunc::min {*}[dict values $by_master]])}]
+  }
+  foreach {leaf pin} $leaves {
+    set best [[$leaf getMaster] getName]
+    dict for {master arrival} [dict get $choices $leaf] {
+      if {abs($arrival - $wanted) < abs([dict get $choices $leaf $best] - $wanted)} {
+        set best $master
+      }
+    }
+    if {$best ne [[$leaf getMaster] getName]} {
+      puts [format "balance: round 3: %s from %s to %s, %.1f ps for %.1f ps" [$leaf getName] \
+        [[$leaf getMaster] getName] $best [dict get $choices $leaf $best] $wanted]
+      $leaf swapMaster [[ord::get_db] findMaster $best]
+    }
+  }
+  report_pins resized [pin_arrivals $leaves]
+}
+
+# legalize new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] \
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# reroute the changed nets with their neighbours
+set rerouted {}
+set after [signatures $block]
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set rerouted [free_nets $block [list $name] $rerouted]
+  }
+}
+foreach {leaf pin} $leaves {
+  if {[dict get $masters [$leaf getName]] ne [[$leaf getMaster] getName]} {
+    set names [list [[[$leaf findITerm A] getNet] getName] [[[$leaf findITerm Y] getNet] getName]]
+    set rerouted [free_nets $block $names $rerouted]
+  }
+}
+global_route -end_incremental
+lassign [free_with_neighbours $block $rerouted] rerouted neighbours
+set held [hold_wires $block $rerouted]
+puts "balance: round $round: [dict size $rerouted] nets routed with $neighbours neighbours, [dict size $held] nets hold their wires"
+detailed_route -output_drc $result.drc.rpt -droute_end_iter 6 -verbose 1
+release_wires $block $held
+set markers [route_markers $result.drc.rpt]
+
+# A change that leaves markers is dropped, and make prints the file.
+if {$markers > 0} {
+  set message "balance: round $round leaves $markers DRC markers, so the routed database passes unchanged"
+  puts $message
+  set dropped [open $out/balance_dropped w]
+  puts $dropped $message
+  close $dropped
+  pass_through
+}
+global_connect
+write_db $result.odb
+extract_corners $result.spef
+foreach corner $corners {
+  read_spef -corner $corner $result.spef
+}
+report_pins extracted [pin_arrivals $leaves]
