@@ -298,7 +298,7 @@ signoff-top: $(BUILD)/top/final.gds signoff-lane signoff-hub
 
 # Every own check runs (-k) even where one fails; then the summary names each
 # dropped ECO repair, and make fails if a check failed.
-signoff: signoff-top
+signoff: signoff-top views
 	@status=0; $(MAKE) -k reset-xsim scan-shift-lane scan-shift-hub scan-shift-top bank-latency vt-share \
 	  flat-timing idle-power || status=1; \
 	for name in $(LEVELS); do \
@@ -389,8 +389,11 @@ selftest: $(BUILD)/lane/place.odb
 	  bash scripts/flat_timing_selftest.sh
 	env LANE_DIR=$(BUILD)/lane HUB_DIR=$(BUILD)/hub TOP_DIR=$(BUILD)/top WORK=$(CHECKS)/idle_selftest \
 	  bash scripts/idle_power_selftest.sh
+	$(MAKE) pin-tables-selftest
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 
 FORCE:
+
+include handoff.mk

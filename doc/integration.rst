@@ -6,7 +6,7 @@ Tatting-BERT is integrated as three hardened levels. The lane partition ``bert_l
 Hand-off views
 --------------
 
-Each level is built in ``build/LEVEL/``, where ``LEVEL`` is ``lane``, ``hub`` or ``top``, and its views are written to ``build/LEVEL/views/`` by ``make``. The sign-off configurations ``signoff/bert_LEVEL.toml`` read the synthesized netlist, the final database and the GDS by these names, and the top's configuration reads the partitions' abstracts, GDS and timing views as hardened macros.
+Each level is built in ``build/LEVEL/``, where ``LEVEL`` is ``lane``, ``hub`` or ``top``, and its views are written to ``build/LEVEL/views/``. ``make views`` builds every file of the table for all three levels. The sign-off configurations ``signoff/bert_LEVEL.toml`` read the synthesized netlist, the final database and the GDS by these names, and the top's configuration reads the partitions' abstracts, GDS and timing views as hardened macros.
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +29,115 @@ Each level is built in ``build/LEVEL/``, where ``LEVEL`` is ``lane``, ``hub`` or
      - timing views at the slow, typical and fast corners
    * - ``views/DESIGN.sdc``
      - constraints as written by the timer
+   * - ``views/DESIGN.func.sdc``, ``views/DESIGN.shift.sdc``, ``views/boundary.sdc``
+     - constraints of the functional and the shift mode, copied from ``constraints/`` with the boundary constraints that each reads from its own folder
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``make views``
+     - the files above for every level
+   * - ``make pin-tables``
+     - the pin tables of each level, written from its ``final.def`` into ``doc/pin_orders.rst`` (``make pin-tables-selftest`` gives it bad DEFs, which it must refuse)
+   * - ``make view-compare``
+     - the worst slack of each interface between the levels, timed on the partitions' views and flat, in ``build/checks/view_compare/compare.txt``
+
+The mode constraints also source ``sdc.tcl`` of the sign-off command for ``at_mean_arrival``, so they must be read where that command is installed.
 
 The top's sign-off accepts a partition only when the partition's own run has passed on the same GDS, so the top reads the partition's ``final.gds`` itself. Each timing view is written in a session that has only its own corner loaded, because with several corners loaded the fast view gets the slow clock-to-output delays and hides hold misses at the top. The views are written from the functional SDC read with the Tcl variable ``abstract_views`` set to 1. That leaves out the driving cell of the clock port, which ``write_timing_model`` would otherwise add to every arc of the view (about 25 ps).
+
+Timing views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's sign-off times the partitions by their Liberty views. ``make view-compare`` times the top once with its final netlist and parasitics and the partitions' SS and FF views, and once flat with the final netlists and parasitics of every level (the flat timing run), both in the functional mode. It lists the worst setup and hold slack of every interface between the levels at each corner and fails when a session cannot run or when the views meet a check that flat timing misses. An interface is named by the partition pins that its paths cross, and every data pin of a partition belongs to one interface.
+
+The views leave out:
+
+* the 5% derate on the partitions' own paths, because ``write_timing_model`` writes the arcs without it. The setup and hold constraints of the partitions' inputs are therefore optimistic. On ``reg_wdata[26]`` of the lane the view's setup constraint is -142.8 ps, which the lane's own paths give without derates, against -118.8 ps with them. The top derates the clock-to-output delays of the views as cell delays.
+* the early delays of the partitions' outputs. Each output has one clock-to-output arc, from its latest path, and the top uses it for hold too.
+* the slew at the partitions' pins. The input constraints are single values, and the views are written with an ideal edge at the clock pin.
+* the partitions' registers in the mean clock arrival from which the top's port budgets count. At SS the mean is 494.5 ps on the views and 476.1 ps flat.
+* every path inside a partition, and the shift mode, since the views are written from the functional constraints.
+* slew and capacitance limits on the partitions' pins, which the top's SDC covers with its own 320 ps transition limit.
+* SRAM timing beyond a typical view. The SRAM masters have a typical Liberty view only, derated by 10% at every corner, so every figure on a path through an SRAM, inside the views too, is an estimate.
+
+.. list-table:: Worst slack of each interface in run r11, flat and on the views (ps)
+   :header-rows: 1
+
+   * - interface
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - PHY ports to lanes
+     - 32.4 / 58.2
+     - 35.9 / 80.8
+     - 205.1 / 229.6
+     - 0.1 / 28.8
+   * - lane to hub
+     - 320.4 / 354.6
+     - 96.5 / 153.1
+     - 551.8 / 572.9
+     - 20.9 / 51.5
+   * - hub to lane
+     - 241.0 / 253.6
+     - 160.2 / 219.3
+     - 539.8 / 549.5
+     - 62.0 / 94.5
+   * - reset, top to partitions
+     - 25.0 / 59.6
+     - 439.4 / 445.3
+     - 342.2 / 370.0
+     - 248.6 / 249.1
+   * - register bus, top to lane
+     - -5.4 / 27.2
+     - 216.3 / 216.7
+     - 316.9 / 339.1
+     - 105.1 / 111.4
+   * - register bus, lane to top
+     - 208.9 / 213.8
+     - 56.9 / 76.4
+     - 429.8 / 432.4
+     - 2.9 / 13.6
+   * - register bus, top to hub
+     - 194.8 / 219.8
+     - 210.0 / 234.7
+     - 471.6 / 488.1
+     - 95.8 / 110.0
+   * - register bus, hub to top
+     - 492.4 / 497.5
+     - 74.0 / 89.2
+     - 641.5 / 644.9
+     - 29.2 / 37.6
+   * - lane trigger to top
+     - 163.5 / 168.9
+     - 156.6 / 174.6
+     - 426.9 / 430.5
+     - 54.6 / 63.5
+   * - timebase, trigger and ready, top to hub
+     - 268.9 / 309.9
+     - 207.9 / 228.9
+     - 529.4 / 559.9
+     - 97.2 / 109.3
+   * - readout, hub to top
+     - 404.8 / 410.2
+     - 62.9 / 81.4
+     - 591.6 / 594.7
+     - 31.6 / 41.9
+   * - scan in, top to partitions
+     - 176.6 / 181.1
+     - 11.4 / 63.9
+     - 415.8 / 417.5
+     - 1.7 / 34.7
+   * - scan out, partitions to top
+     - 288.4 / 311.6
+     - 161.8 / 159.6
+     - 476.4 / 491.8
+     - 89.4 / 87.9
+
+The views read up to 41.0 ps more setup slack and 59.1 ps more hold slack than flat timing. They meet the register-bus setup to lane 2 at SS by 27.2 ps, the worst setup slack of the top's sign-off, where flat timing misses it by 5.4 ps, so ``make view-compare`` fails on run r11. The partition boundaries are judged by flat timing, and the views serve for the top's own paths.
 
 Constraints
 -----------
@@ -344,72 +451,34 @@ The functional budgets of the top are those of the specification. The top's scan
 Pin orders
 ----------
 
-Pins are listed along each edge in the partition's own orientation (R0), from west to east on horizontal edges and from south to north on vertical edges, with buses least significant bit first. The mirrored lanes reverse the order in die coordinates. The pins of a row are spread evenly over the tracks of its span.
+Pins are listed along each edge in the partition's own orientation (R0), from west to east on horizontal edges and from south to north on vertical edges. Buses run least significant bit first unless marked MSB first, and two buses interleaved bit by bit begin with the first named. The mirrored lanes reverse the order in die coordinates. The pins of a row are spread evenly over the tracks of its span. The tables are written from the final DEF of each level by ``make pin-tables``.
 
 Lane partition
 ~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
+.. include:: pin_orders.rst
+   :start-after: .. pins of bert_lane
+   :end-before: .. end of bert_lane
 
-   * - edge and span
-     - pins in order
-   * - north, west quarter of the logic
-     - ``phy_symbol[9:0]``, ``phy_valid``
-   * - north, from 0.3 of the logic width to the SRAM columns
-     - ``core_reset``, ``snapshot``, ``reg_req``, ``reg_write``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``, ``reg_rdata[31:0]``, ``reg_ack``
-   * - north, above the SRAM columns
-     - ``lane_trigger``, ``lane_realign``, ``lane_marker``, ``lane_field_valid``, ``lane_field[15:0]``
-   * - east (facing the hub), south half
-     - ``bank_wdata[63:0]``
-   * - east, middle
-     - ``core_clk``
-   * - east, north half below the logic band
-     - ``bank_addr[9:0]``, ``bank_req``, ``bank_write``, ``bank_wake``, ``bank_rdata[63:0]``
-   * - south, under the logic
-     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-
-The register bus and the events face the north margin of lanes 0 and 1 and the south margin of lanes 2 and 3, where they run to the east strip. The lane field leaves at the corner next to the hub.
+On the north edge the PHY pins take the west quarter of the logic, the register bus runs from 0.3 of the logic width to the SRAM columns, and the events stand above the SRAM columns. The scan pins stand on the south edge under the logic. On the east edge, which faces the hub, the write data takes the south half and the rest of the bank port the north half below the logic band, with ``core_clk`` in the middle. The register bus and the events face the north margin of lanes 0 and 1 and the south margin of lanes 2 and 3, where they run to the east strip. The lane field leaves at the corner next to the hub.
 
 Hub partition
 ~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
+.. include:: pin_orders.rst
+   :start-after: .. pins of bert_hub
+   :end-before: .. end of bert_hub
 
-   * - edge and span
-     - pins in order
-   * - north, west half
-     - ``core_reset``, ``reg_req``, ``reg_write``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``, ``reg_rdata[31:0]``, ``reg_ack``
-   * - north, middle
-     - ``core_clk``
-   * - north, east half
-     - ``trigger_in``, ``timebase[63:0]``
-   * - west
-     - lane 2 group, then lane 0 group
-   * - east
-     - lane 3 group, then ``readout_valid``, ``readout_last``, ``readout_ready``, ``readout_data[63:0]`` facing the channel between lanes 1 and 3, then lane 1 group
-   * - south
-     - ``scan_en``, ``scan_in[23:0]``, ``scan_out[23:0]``
-
-A lane group holds the lane's bank and field pins. Each hub pin stands straight across the channel from the lane pin that it joins, so the groups of lanes 0 and 1 keep the lane's order and the groups of lanes 2 and 3, whose lanes are mirrored about the x axis, run in reverse.
+The register bus takes the west half of the north edge and the trigger and the timebase the east half, with ``core_clk`` in the middle. Each hub pin stands straight across the channel from the lane pin that it joins, so the groups of lanes 0 and 1 keep the lane's order and the groups of lanes 2 and 3, whose lanes are mirrored about the x axis, run in reverse. The readout pins face the channel between lanes 1 and 3.
 
 Top
 ~~~
 
-.. list-table::
-   :header-rows: 1
+.. include:: pin_orders.rst
+   :start-after: .. pins of bert_top
+   :end-before: .. end of bert_top
 
-   * - edge
-     - pins in order
-   * - west
-     - ``phy_lane3_symbol[9:0]``, ``phy_lane3_valid``, ``phy_lane2_symbol[9:0]``, ``phy_lane2_valid`` near the south-west corner, then ``phy_lane1_symbol[9:0]``, ``phy_lane1_valid``, ``phy_lane0_symbol[9:0]``, ``phy_lane0_valid`` near the north-west corner, so that lane 0 is northmost
-   * - north
-     - ``timebase_sync``, ``core_rst_n``, ``core_clk``, ``axi_clk``, ``axi_rst_n`` above the hub, then ``s_axil_*`` at the east end
-   * - east
-     - ``trig_in``, ``trig_out``, then ``m_axis_tready``, ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tdata[63:0]`` beside the channel between lanes 1 and 3
-   * - south
-     - chains of lane 0 (``scan_in[15:0]``, ``scan_out[15:0]``) and lane 2 (``[47:32]``), ``scan_en``, ``test_mode``, the hub's chains (``[87:64]``), then lane 3 (``[63:48]``), lane 1 (``[31:16]``) and the top's own chains (``[99:88]``)
+The PHY pins of each lane face the lane across the west margin, with lane 0 northmost. The clocks, resets and ``timebase_sync`` stand on the north edge above the hub, and the AXI4-Lite port at its east end. The AXI4-Stream port and the triggers face the channel between lanes 1 and 3 on the east edge. The test controls and every scan chain stand on the south edge, in the order of lane 0, lane 2, the hub, lane 1, lane 3 and the top.
 
 Supply feed
 -----------

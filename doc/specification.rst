@@ -12,25 +12,25 @@ Levels
    * - level
      - module
      - instances
-     - cells (estimate)
+     - cells after synthesis
      - SRAMs
    * - lane partition
      - ``bert_lane``
      - ``u_lane0`` to ``u_lane3``
-     - 19,000 each
+     - 16,492 each
      - four ``fakeram_256x64``, the capture bank
    * - hub partition
      - ``bert_hub``
      - ``u_hub``
-     - 19,000
+     - 15,315
      - one ``fakeram_256x128``, the event log
    * - top
      - ``bert_top``
      -
-     - 9,000
+     - 5,077
      -
 
-The lane partition is placed four times. Cell counts are replaced by the synthesis figures in the run table.
+The lane partition is placed four times, so the design holds about 86,000 cells, SRAMs not counted. The counts are those of run r11 with ``DESKEW_DEPTH`` at its maximum of 48. The plan estimated 19,000 cells for each lane, 19,000 for the hub and 9,000 for the top, about 104,000 in all, and the design came out smaller because synthesis folds most register enables into leaf clock gates instead of multiplexers and the top's readout buffer and register bridge are smaller than planned.
 
 Data flow
 ---------

@@ -17,47 +17,8 @@ proc ps {seconds} {
 
 suppress_msg 1212
 
-# ICG views without the conditions on their clock arcs
-# Once scan_en holds SE at 1, OpenSTA keeps only the falling arc of a gate,
-# whose condition is then true, and drops its unconditional arc, so no rising
-# clock edge passes and the gated registers go untimed in the shift mode. With
-# the conditions gone every arc stays, as in the functional mode, where none
-# of them is decided.
-proc read_without_gate_conditions {source target} {
-  set input [open $source r]
-  set output [open $target w]
-  set in_gate 0
-  set in_gate_output 0
-  while {[gets $input line] >= 0} {
-    if {[regexp {^\s*cell\s*\(\s*"?([^)"]+)} $line -> cell]} {
-      set in_gate [string match ICG* $cell]
-      set in_gate_output 0
-    } elseif {[regexp {^\s*pin\s*\(\s*"?([^)"]+)} $line -> pin]} {
-      set in_gate_output [expr {$in_gate && $pin eq "GCLK"}]
-    }
-    if {$in_gate_output && [regexp {^\s*(when|sdf_cond)\s*:} $line]} {
-      continue
-    }
-    puts $output $line
-  }
-  close $input
-  close $output
-  read_liberty $target
-}
-
-# libraries of the corner
-set release {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
-foreach vt {LVT RVT SLVT} {
-  dict for {group date} $release {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
-  }
-  read_without_gate_conditions $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib \
-    $out/asap7sc7p5t_SEQ_${vt}_${corner}.lib
-}
-# The SRAMs have a typical view only, which the constraints derate by 10%.
-foreach macro {fakeram_256x64 fakeram_256x128} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+source $root/scripts/timing_procedures.tcl
+read_corner_libraries $platform $corner $out
 
 # netlists, linked flat
 foreach level {lane hub top} {
@@ -90,37 +51,8 @@ read_spef $::env(SPEF_TOP)
 dict for {instance module} $partitions {
   read_spef -path $instance $::env(SPEF_[string toupper [string map {bert_ ""} $module]])
 }
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-set unannotated {}
-set sections {}
-set section ""
-foreach line [split $annotation "\n"] {
-  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count section]} {
-    lappend sections $section
-  } elseif {[regexp {^ (\S.*)$} $line -> name] && $section eq "unannotated"} {
-    # a driver whose net has no load has nothing to annotate
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      set pin [get_ports -quiet $name]
-    }
-    if {$pin eq "" || [llength [get_fanout -from $pin -pin_levels 1 -flat]] > 1} {
-      lappend unannotated $name
-    }
-  } elseif {[regexp {^ (\S.*)$} $line -> name] && $section eq "partially unannotated"} {
-    lappend unannotated $name
-  } elseif {[regexp {^  \S} $line] && $section eq "partially unannotated"} {
-    continue
-  } elseif {$line ne ""} {
-    fail "parasitics: unread line of the annotation report: $line"
-  }
-}
-if {$sections ne {unannotated {partially unannotated}}} {
-  fail "parasitics: the annotation report has no count of unannotated drivers"
-}
-if {[llength $unannotated]} {
-  fail "parasitics: [llength $unannotated] drivers with loads lack parasitics: [lrange $unannotated 0 4]"
+foreach problem [unannotated_drivers] {
+  fail $problem
 }
 
 # constraints of the mode, on the built tree
@@ -252,6 +184,12 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -uniqu
   -fields {slew cap fanout} -digits 1 > $out/setup.txt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -unique_paths_to_endpoint \
   -fields {slew cap fanout} -digits 1 > $out/hold.txt
+
+# worst slack of each interface between levels, for the comparison with the
+# partitions' timing views
+if {$mode eq "func"} {
+  write_interface_slacks $out/interfaces.txt
+}
 
 # clock insertion of the partitions
 # Every partition reaches its port registers 350 ps after its clock pin,

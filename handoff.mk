@@ -1,0 +1,45 @@
+# hand-off views
+# Each mode's SDC sources boundary.sdc from its own folder, so a copy of it
+# stands beside them.
+handoff_sdc = $(foreach level,$(LEVELS),$(BUILD)/$(level)/views/boundary.sdc \
+  $(foreach mode,func shift,$(BUILD)/$(level)/views/$(design_$(level)).$(mode).sdc))
+handoff_files = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds \
+  $(addprefix $(BUILD)/$(level)/views/$(design_$(level)),.lef _SS.lib _TT.lib _FF.lib .v _SS.spef _FF.spef))
+
+define handoff_rules
+$(BUILD)/$(1)/views/%.sdc: constraints/%.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+views: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/views/$(design_$(level)).lef \
+  $(foreach corner,SS TT FF,$(BUILD)/$(level)/views/$(design_$(level))_$(corner).lib)) $(handoff_sdc)
+	@for file in $(handoff_files) $(handoff_sdc); do \
+	  [ -s $$file ] || { echo "views: $$file is missing"; exit 1; }; \
+	done
+	@echo "views: $(words $(handoff_files) $(handoff_sdc)) hand-off files present"
+
+.PHONY: pin-tables pin-tables-selftest view-compare
+
+pin-tables: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
+	python3 scripts/pin_tables.py doc/pin_orders.rst $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)
+
+# bad inputs, each refused with its reason
+pin-tables-selftest:
+	@mkdir -p $(CHECKS)/pin_tables_selftest
+	@for entry in "missing:no such file" "no_pins:no PINS section" "inner_pin:lies on no side"; do \
+	  name=$${entry%%:*}; \
+	  if python3 scripts/pin_tables.py $(CHECKS)/pin_tables_selftest/$$name.rst tests/cases/pin_tables_$$name.def \
+	    > $(CHECKS)/pin_tables_selftest/$$name.log 2>&1; then \
+	    echo "FAIL $$name: accepted"; exit 1; \
+	  fi; \
+	  grep -q "$${entry#*:}" $(CHECKS)/pin_tables_selftest/$$name.log \
+	    || { echo "FAIL $$name: no '$${entry#*:}' in $(CHECKS)/pin_tables_selftest/$$name.log"; exit 1; }; \
+	  echo "PASS $$name: $$(cat $(CHECKS)/pin_tables_selftest/$$name.log)"; \
+	done
+
+view-compare: $(final_views)
+	env LANE_DIR=$(BUILD)/lane HUB_DIR=$(BUILD)/hub TOP_DIR=$(BUILD)/top WORK=$(CHECKS)/view_compare \
+	  bash scripts/view_timing_compare.sh
