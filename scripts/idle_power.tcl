@@ -73,3 +73,101 @@ set macro [lindex [dict get $groups Macro] 3]
 set cells [expr {$total - $macro}]
 puts [format "POWER cells %.6f mW macros %.6f mW total %.6f mW annotated %s of %s pins (%.1f%%)" \
   [expr {$cells * 1e3}] [expr {$macro * 1e3}] [expr {$total * 1e3}] $annotated $pins $percent]
+
+# breakdown by level and by part of the clock network
+# A register or tree buffer counts as gated when a clock gate lies between
+# it and the clock root.
+proc driver_of {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return ""
+  }
+  return [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == output"]]
+}
+set ::gated {}
+proc behind_gate {cell} {
+  set chain {}
+  set result 0
+  while {1} {
+    set name [get_full_name $cell]
+    if {[dict exists $::gated $name]} {
+      set result [dict get $::gated $name]
+      break
+    }
+    lappend chain $name
+    set input [lindex [get_pins -quiet -of_objects $cell -filter "direction == input && is_clock"] 0]
+    if {$input eq ""} {
+      set input [lindex [get_pins -quiet -of_objects $cell -filter "direction == input"] 0]
+    }
+    set driver [driver_of $input]
+    if {$driver eq ""} {
+      break
+    }
+    if {[string match ICG* [get_property $driver ref_name]]} {
+      set result 1
+      break
+    }
+    set cell $driver
+  }
+  foreach name $chain {
+    dict set ::gated $name $result
+  }
+  return $result
+}
+proc part_of {cell master} {
+  set name [get_full_name $cell]
+  set leaf [lindex [split $name /] end]
+  if {[string match fakeram* $master]} {
+    return sram
+  }
+  if {[string match ICG* $master]} {
+    return [expr {[behind_gate $cell] ? "clock gates, gated" : "clock gates, ungated"}]
+  }
+  if {[regexp {^(SDF|DFF|DLL|DHL)} $master]} {
+    set clock [lindex [get_pins -quiet -of_objects $cell -filter "name == CLK"] 0]
+    set driver [driver_of $clock]
+    if {$driver ne "" && ([string match ICG* [get_property $driver ref_name]] || [behind_gate $driver])} {
+      return "registers, gated"
+    }
+    return "registers, ungated"
+  }
+  if {[regexp {^(clkbuf_|clkload|delaybuf_|sram_clock_|partition_clock_|core_clk_|axi_clk_|u_\w+_clock)} $leaf]} {
+    return [expr {[behind_gate $cell] ? "clock buffers, gated" : "clock buffers, ungated"}]
+  }
+  if {[regexp {^hold} $leaf] || [string match HB* $master]} {
+    return "hold buffers"
+  }
+  return logic
+}
+set leaf_cells {}
+foreach cell [get_cells -hierarchical *] {
+  if {[$cell is_leaf]} {
+    lappend leaf_cells $cell
+  }
+}
+report_power -instances $leaf_cells -digits 9 > $out/instances.txt
+set file [open $out/instances.txt r]
+set breakdown {}
+set counted 0
+while {[gets $file line] >= 0} {
+  if {![regexp {^\s*([-+0-9.e]+)\s+([-+0-9.e]+)\s+([-+0-9.e]+)\s+([-+0-9.e]+)\s+(\S+)\s*$} $line -> internal switching leakage power name]} {
+    continue
+  }
+  set cell [get_cells $name]
+  set master [get_property $cell ref_name]
+  set level [expr {[regexp {^(u_lane[0-3]|u_hub)/} $name -> prefix] ? ([string match u_lane* $prefix] ? "lanes" : "hub") : "top"}]
+  set key "$level|[part_of $cell $master]"
+  dict set breakdown $key [expr {[dict exists $breakdown $key] ? [dict get $breakdown $key] + $power : $power}]
+  incr counted
+}
+close $file
+if {!$counted} {
+  error "no instance line could be read from $out/instances.txt"
+}
+set report [open $out/breakdown.txt w]
+foreach key [lsort [dict keys $breakdown]] {
+  lassign [split $key |] level part
+  puts $report [format "BREAKDOWN %-6s %-24s %10.4f mW" $level $part [expr {1e3 * [dict get $breakdown $key]}]]
+}
+close $report
+puts "BREAKDOWN $counted instances in $out/breakdown.txt"
