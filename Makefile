@@ -16,7 +16,7 @@ export SRAMS := fakeram_256x64 fakeram_256x128
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
 LEVELS := lane hub top
-STAGES := synth floorplan pdn global_place place cts global_route route balance eco reroute final views
+STAGES := synth floorplan pdn global_place place cts global_route route trim balance eco reroute final views
 
 # clock tree
 export CLOCK_INSERTION := 350
@@ -163,9 +163,10 @@ back_scripts := $(setup_scripts) flow/corners.tcl flow/reports.tcl flow/netlist_
 # ECO keeps its repair with the markers that its held-wire route leaves (the
 # hub's marker sessions left 4 in r11 and dropped it); the top, whose ECO
 # found nothing to mend in r11, keeps the marker sessions.
-# The top's partition clock pins are balanced on its routed database
-# (flow/top_balance.tcl) before the ECO.
-eco_input_lane := route
+# The ECO starts from the lane's routed database with its port registers'
+# delay chains trimmed on the extracted clock (flow/trim.tcl), and from the
+# top's with its partition clock pins balanced (flow/top_balance.tcl).
+eco_input_lane := trim
 eco_input_hub := route
 eco_input_top := balance
 
@@ -182,6 +183,7 @@ define back_rules
 $(1)-cts: $(BUILD)/$(1)/cts.odb
 $(1)-global_route: $(BUILD)/$(1)/global_route.odb
 $(1)-route: $(BUILD)/$(1)/route.odb
+$(1)-trim: $(BUILD)/$(1)/trim.odb
 $(1)-balance: $(BUILD)/$(1)/balance.odb
 $(1)-eco: $(BUILD)/$(1)/eco.odb
 $(1)-reroute: $(BUILD)/$(1)/reroute.odb
@@ -207,6 +209,12 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash
 	@echo "== $(1) route"
 	$(call run,$(1),route) env IN_DB=$(BUILD)/$(1)/global_route.odb $$($(1)_env) \
 	  $(openroad) -log $(BUILD)/$(1)/route.log flow/detail_route.tcl
+
+$(eval $(call stamp,$(1),trim,$(BUILD)/$(1)/route.odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/trim.tcl flow/eco_routing.tcl,$(threads_$(1))))
+$(BUILD)/$(1)/trim.odb: $(BUILD)/$(1)/trim.hash
+	@echo "== $(1) trim"
+	$(call run,$(1),trim) env IN_DB=$(BUILD)/$(1)/route.odb IN_SPEF=$(BUILD)/$(1)/route.spef $$($(1)_env) \
+	  $(openroad) -log $(BUILD)/$(1)/trim.log flow/trim.tcl
 
 $(eval $(call stamp,$(1),balance,$(BUILD)/$(1)/route.odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/top_balance.tcl flow/eco_routing.tcl,$(threads_$(1))))
 $(BUILD)/$(1)/balance.odb: $(BUILD)/$(1)/balance.hash
