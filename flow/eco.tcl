@@ -324,6 +324,19 @@ dict for {name pins} $after {
 }
 global_route -end_incremental -congestion_report_file $out/eco_congestion_final.rpt
 
+# A level whose ECO is followed by a whole detailed route (the reroute stage,
+# where make sets ECO_REROUTE) keeps the repair with the global routes of its
+# changed nets: that route takes every net again from its guides and judges
+# each pair of nets, which a held-wire route here cannot, and the held-wire
+# route of the hub's repair grew past 37 GB and was killed.
+if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)} {
+  puts "eco: $touched repaired nets, routed by the whole reroute that follows"
+  global_connect
+  write_db $out/eco.odb
+  stage_reports eco
+  exit
+}
+
 lassign [free_with_neighbours $block $rerouted] rerouted neighbours
 puts "eco: $touched repaired nets and $neighbours neighbours rerouted"
 
@@ -337,19 +350,6 @@ puts "eco: [dict size $rerouted] nets routed, [dict size $held] nets hold their 
 detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 6 -verbose 1
 release_wires $block $held
 set markers [route_markers $out/eco_drc.rpt]
-
-# A level whose ECO is followed by a whole detailed route (the reroute stage,
-# where make sets ECO_REROUTE) keeps the repair with its markers: that route
-# takes every net again from its guides and judges each pair of nets, which
-# the held-wire route here cannot.
-if {$markers > 0 && [info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)} {
-  puts "eco: the repair leaves $markers DRC markers, which the whole reroute that follows routes again"
-  global_connect
-  write_db $out/eco.odb
-  extract_corners $out/eco.spef
-  stage_reports eco
-  exit
-}
 
 # A repair that leaves DRC markers goes on in the next session of the stage
 # (eco_markers.tcl, which make runs while the file eco_next_round names a
