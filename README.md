@@ -53,8 +53,11 @@ The test command is `make test`. It runs the reference model's tests, the sign-o
 | command | what it does |
 |---|---|
 | `make all` | every level through placement, in `build/`; the top is placed on the partitions' placed abstracts |
-| `make LEVEL-STAGE` | one stage of one level (`lane`, `hub`, `top`; `synth`, `floorplan`, `pdn`, `global_place`, `place`, `cts`, `global_route`, `route`, `eco`, `reroute`, `final`, `views`) |
-| `make signoff` | every level to GDS and views, `signoff run` on each, and the own checks |
+| `make LEVEL-STAGE` | one stage of one level (`lane`, `hub`, `top`; `synth`, `floorplan`, `pdn`, `global_place`, `place`, `cts`, `global_route`, `route`, `trim` (lane), `balance` (top), `eco`, `reroute` (lane, hub), `final`, `views`) |
+| `make signoff` | every level to GDS and views, `signoff run` on each, and the own checks; it names every dropped repair and fails if an own check fails |
+| `make views` | the hand-off views of every level, with the constraints of each mode |
+| `make pin-tables` | the pin tables of every level from its final DEF, into `doc/pin_orders.rst` |
+| `make view-compare` | the worst slack of each interface between the levels, on the partitions' timing views and flat |
 | `make reset-xsim` | four-state reset simulation of the top |
 | `make scan-shift-LEVEL` | scan shift simulation through every chain |
 | `make bank-latency` | formal proof of the bank-read latency |
@@ -63,7 +66,7 @@ The test command is `make test`. It runs the reference model's tests, the sign-o
 
 Each stage writes a database in `build/LEVEL/` and reruns only when the content of its inputs changes. The thread count of every OpenROAD run is pinned for each level in the Makefile (8 at every level), since routes repeat exactly only at a fixed count.
 
-The ECO stage repairs the routed database and routes only the nets that it changed, with their neighbours, while every other net is held as obstructions. A repair that leaves DRC markers goes on in up to two more sessions, which route the nets at the markers again with the held nets beside them; if markers remain after the third, the repair is dropped and the routed database passes unchanged. The router does not judge corner spacing or end-of-line keep-out against held wires, so the lane's final stage takes a whole detailed route of its ECO database (`make lane-reroute`).
+After the top's clock tree, its clock leaf buffers that stand far from their registers move to them, with delay stages that keep their arrival, and M7 is blocked over a 1 um band along the partitions' M6 pins, so that the top reaches every partition pin in its own layer from outside. After detailed routing the lane's delay chains above late port registers are trimmed on the extracted clock (`trim`), and the top's partition clock pins are balanced in three sessions that route only the changed nets (`balance`). The ECO stage then repairs the routed database: it adds delay stages at a partition's clock pin while its port registers sit more than 5 ps before the 350 ps target, upsizes drivers over the slew limit, and repairs setup and hold, with 15 ps of hold kept on paths from the inputs. On the partitions a whole detailed route from the guides follows (`reroute`), so the ECO routes nothing itself. On the top the ECO routes the changed nets with their neighbours while every other net is held as obstructions, in up to three sessions; a repair that still leaves markers is dropped, the stage prints it, the file `build/top/eco_dropped` names it, and `make signoff` prints it at its end.
 
 No constraint file sets a transition limit on clock paths alone. The top's design-wide 320 ps limit also covers its clock pins, and the sign-off command's electrical check measures it there, so the project has no clock-slew script of its own.
 
