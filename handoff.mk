@@ -43,3 +43,10 @@ pin-tables-selftest:
 view-compare: $(final_views)
 	env LANE_DIR=$(BUILD)/lane HUB_DIR=$(BUILD)/hub TOP_DIR=$(BUILD)/top WORK=$(CHECKS)/view_compare \
 	  bash scripts/view_timing_compare.sh
+
+# layout pictures of the documents, from each level's final database
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.png)
+	for level in $(LEVELS); do cp $(BUILD)/$$level/final.png doc/images/$${level}_final.png; done
+	klayout -zz -r flow/layout_image.py -rd def_file=$(BUILD)/top/final.def -rd image=doc/images/top_small.png \
+	  -rd width=640 -rd lef_files="$(platform_lefs) $(filter %.lef,$(views_top))"
