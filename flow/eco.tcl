@@ -324,6 +324,16 @@ dict for {name pins} $after {
 }
 global_route -end_incremental -congestion_report_file $out/eco_congestion_final.rpt
 
+# A repair that found nothing it could change (a partition pin over the slew
+# limit has no stronger driver here) leaves the routed database as it is.
+if {!$touched} {
+  puts "eco: the repair changed no net, the routed database passes unchanged with [join $violations {, }]"
+  file copy -force $::env(IN_DB) $out/eco.odb
+  file copy -force $::env(IN_SPEF) $out/eco.spef
+  stage_reports eco
+  exit
+}
+
 # A level whose ECO is followed by a whole detailed route (the reroute stage,
 # where make sets ECO_REROUTE) keeps the repair with the global routes of its
 # changed nets: that route takes every net again from its guides and judges
