@@ -358,3 +358,47 @@ One row per run that reached a stage worth recording. WNS and TNS are setup figu
      - 1
      -
      -
+   * - r12_routed_clock_fixes
+     - 44dfdaf
+     - lane
+     - whole reroute after trim and ECO, final
+     - +3.3
+     - 0
+     - -6.8
+     - 0
+     - 0
+     -
+     - 2,729
+   * - r12_routed_clock_fixes
+     - 44dfdaf
+     - hub
+     - whole reroute after the ECO, final
+     - +5.2
+     - 0
+     - +7.7
+     - 0
+     - 0
+     -
+     - 3,862
+   * - r12_routed_clock_fixes
+     - f5eb68c
+     - top
+     - detailed route
+     - -1.0
+     - -1.0
+     - +18.9
+     - 0
+     - 0
+     -
+     -
+   * - r12_routed_clock_fixes
+     - f5eb68c
+     - top
+     - balance and ECO (nothing changed), final
+     - +21.1
+     - 0
+     - +18.9
+     - 0
+     - 0
+     -
+     - 1,719

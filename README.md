@@ -2,7 +2,7 @@
 
 Tatting-BERT is the four-lane DisplayPort 8b/10b compliance and bit-error-rate analyzer of a protocol analyzer ASIC, built in ASAP7 at 1.125 GHz. Each lane takes one 10-bit symbol per cycle from the PHY elastic buffer, finds symbol alignment blind, decodes 8b/10b with running disparity, runs PRBS7/9/15/23/31, DP-scrambler, D10.2 and 80-bit custom checkers until one locks, and counts errors in 48-bit counters with a burst-length histogram. The hub deskews the lanes, stripes a 64-bit four-lane capture word per cycle across a ring of sixteen SRAMs and timestamps error bursts into an event log. The top holds the AXI4-Lite register port, the AXI4-Stream readout, the timebase and the trigger pins. The design has three levels: the lane partition (placed four times), the hub partition and the top.
 
-![top level after routing, run r11](doc/images/top_final.png)
+![top level after routing, run r12](doc/images/top_small.png)
 
 The design is not signed off. The figures below name the run of the run table (`runs/runs.rst`) that made them.
 
@@ -10,29 +10,29 @@ The design is not signed off. The figures below name the run of the run table (`
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, lane | 1.125 GHz, SS 0.63 V 100 C, hold at FF | sign-off on the final database: setup met, hold -4.7 ps at FF on one endpoint (`phy_valid`), 0 routing markers | r11 |
-| core clock, hub | as above | sign-off on the final database: +6.4 ps setup at SS, hold -5.9 ps at SS and -5.8 ps at FF (16 endpoints), 0 routing markers | r11 |
-| core clock, top | as above | sign-off on the final database: setup and hold met at every corner; 1 routing marker (a short into the hub's obstruction) | r11 |
-| setup and hold with extracted parasitics, flat | met at SS and FF, both modes | -5.4 ps setup at SS (register bus to lane 2), -1.1 ps hold at FF (inside the hub), on the final netlists of every level | `make flat-timing`, r11 |
-| clock insertion at port registers | one common target, 350 ps | 326.8 ps lane, 348.7 ps hub in sign-off; in flat timing the lanes reach their port registers 327.2 to 328.7 ps and the hub 347.3 ps after their pins, the pins spread over 30.3 ps | r11 |
-| port registers from their mean | 44 ps (5% of the period) | 21.6 ps lane, 23.3 ps hub in sign-off; the top's clocks check passes it | r11 |
+| core clock, lane | 1.125 GHz, SS 0.63 V 100 C, hold at FF | sign-off on the final database: setup +1.4 ps at SS, hold -5.8 ps at FF on one endpoint (`phy_valid`), 0 routing markers | r12 |
+| core clock, hub | as above | sign-off on the final database: setup +5.4 ps at SS, hold -1.4 ps at FF on 4 endpoints, 0 routing markers, no pin over the slew limit | r12 |
+| core clock, top | as above | sign-off on the final database: setup and hold met at every corner; 1 routing marker (corner spacing on M4) | r12 |
+| setup and hold with extracted parasitics, flat | met at SS and FF, both modes | -9.6 ps setup at SS (register bus to lane 2); hold met at FF in both modes, on the final netlists of every level | `make flat-timing`, r12 |
+| clock insertion at port registers | one common target, 350 ps | in flat timing the lanes reach their port registers 344.0 to 347.1 ps and the hub 345.8 ps after their pins; the pins spread over 11.8 ps, and the top's port registers sit 324.2 ps after them | `make flat-timing`, r12 |
+| port registers from their mean | 44 ps (5% of the period) | 16.4 ps lane, 22.4 ps hub on the final routes; the top's clocks check passes it | r12 |
 | readout throughput | 4,000 symbols per 1,000 cycles | 4,000 | bench `test=workload` |
 | lane error to `trig_out` | at most 7 cycles | 4 | bench `test=trigger_latency` |
 | bank read latency | at most 8 cycles, identical for every bank | 4, proved for every bank | `make bank-latency` |
 | cells | lane 19,000, hub 19,000, top 9,000 | 16,492, 15,315, 5,077 after synthesis | r11 |
-| SLVT share | at most 35% | 17.6% lane, 14.9% hub, 13.6% top on the final netlists | `make vt-share`, r11 |
-| starting utilization | lane 54%, hub 52% | 58.8% lane and 64.6% hub after routing | r11 |
+| SLVT share | at most 35% | 17.6% lane, 14.9% hub, 13.3% top on the final netlists | `make vt-share`, r12 |
+| starting utilization | lane 54%, hub 52% | 58.8% lane and 64.7% hub after routing | r12 |
 | outline | about 1.3:1 | 288.4 x 215.2 um, 1.34:1 | `make check-floorplan-top`, r11 |
 | channels between partitions | at most 12 um | 6.0 um, margins 10.0 um | `make check-floorplan-top` |
 | scan chains | at most 250 flops | 172 lane, 219 hub, 161 top; every chain of every level flushes on its final netlist (16, 24 and 100 chains, the top's with the partitions' chains brought to its ports) | r02, r11, `make scan-shift-LEVEL` |
-| static IR drop | 1% in each partition, 2% at the top | 0.30% lane, 0.54% hub in sign-off; the top's ir check passes on the bump sites over its M9 straps | r11 |
-| idle standard-cell power | at most 15% of full load | 17.2% (5.51 of 32.06 mW) on the final netlists with extracted parasitics | `make idle-power`, r11 |
-| bench coverage | 90% of lines and branches | 100% of lines at every level; 99.0% of branches at the top (619 of 625) and the lane (311 of 314), 100% at the hub | sign-off, r11 |
-| mutants caught | 85%, and 70% in control logic | 93.3% and 90% at the top, 93.3% and 95% at the lane, 96.7% and 95% at the hub; the survivors are listed in the record of r11 | sign-off, r11 |
+| static IR drop | 1% in each partition, 2% at the top | 0.30% lane, 0.53% hub in sign-off; the top's ir check passes on the bump sites over its M9 straps | r12 |
+| idle standard-cell power | at most 15% of full load | 16.8% (5.37 of 31.90 mW) on the final netlists with extracted parasitics | `make idle-power`, r12 |
+| bench coverage | 90% of lines and branches | 100% of lines at every level; 99.0% of branches at the lane (311 of 314), 100% at the hub, 99.0% at the top in r11 | sign-off, r12 (top r11) |
+| mutants caught | 85%, and 70% in control logic | 93.3% and 90% at the top, 93.3% and 95% at the lane, 96.7% and 95% at the hub; no bench check can kill the nine survivors, for the reasons in the record of r12 | sign-off, r12 |
 
 ## Status
 
-Open items stand in `signoff/pending` with their figures. In run r11 every level was built from an empty build folder by `make`, to a routed database, GDS and views, and a full `signoff run` on each is recorded in `runs/signoff.csv`. The lane passes 26 checks and misses only hold, by 4.7 ps at FF on one endpoint (`phy_valid` to `in_valid_reg`); its ECO repaired hold on its PHY inputs from -20.9 ps, and a whole reroute after it cleared 66 routing markers that the ECO's held wires had hidden. The hub passes 25 and misses hold by 5.9 ps on 16 endpoints and the 320 ps slew limit at 2 pins by up to 6.3 ps; its ECO left 4 routing markers after its third session and was dropped, so its final database is its detailed route. The top passes 26 checks: it meets setup (+27.2 ps) and hold (+13.6 ps) at every corner, and passes LVS, DRC, IR drop, electrical, equivalence, crossings, gate-level simulation, coverage and mutants. It is open on routing (one short of `readout_data[61]` into the hub's M6 obstruction), on clock slew (23 of 1,855 clock pins over 60 ps, worst 186 ps) and on levels, since the lane's and the hub's runs are open. Flat timing across the final netlists misses setup by 5.4 ps on the register bus to lane 2 and hold by 1.1 ps inside the hub, and idle power is 17.2% of full load against 15%. `make signoff` has not been run from a clean checkout as one command. Surviving mutants are listed in the record of r11; they still want better tests.
+Open items stand in `signoff/pending` with their figures. Run r12 kept the r11 databases up to detailed routing where the flow in front of them was unchanged, and rebuilt the lane from a new trim stage after its route, the hub from its ECO and the top from its clock tree; a full `signoff run` on each is recorded in `runs/signoff.csv` and the record `runs/r12_routed_clock_fixes.rst`. The lane passes 28 checks and misses only hold, by 5.8 ps at FF on `phy_valid` to `in_valid_reg`, a PHY path whose SS setup slack leaves no room for a delay cell. The hub passes 28 and misses hold by 1.4 ps at FF on 4 endpoints; its ECO repair is now kept, routed by a whole detailed route, and its slew misses are gone. The top meets setup and hold at every corner; its short of r11 is gone, and it is open on one corner-spacing marker, on 2 pins over the 320 ps slew limit behind lane 2, on clock slew at 7 of 1,855 clock pins (worst 169 ps) and on levels. Flat timing misses setup by 9.6 ps on the register bus to lane 2, and the top's port registers sit 324 ps after the partition pins, which spread over 11.8 ps; hold passes flat in both modes. Idle power is 16.8% of full load against 15%; the tree buffers under no clock gate, most of them delay-chain buffers, draw 3.9 of its 5.4 mW. `make signoff` has not been run from a clean checkout as one command.
 
 ## RTL freeze
 
