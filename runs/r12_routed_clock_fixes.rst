@@ -251,12 +251,11 @@ The scores stay at 93.3% (lane and top) and 96.7% (hub), 95%, 95% and 90% in con
 Hand-off
 --------
 
-``make views`` checks that every level has its GDS, LEF, Liberty at SS, TT and FF, final netlist, SPEF at SS and FF, and the constraints of both modes beside ``boundary.sdc``. ``make pin-tables`` writes ``doc/pin_orders.rst`` from the final DEFs (and refuses a missing file, a DEF without pins and a pin on no side, in ``make pin-tables-selftest``). ``make view-compare`` times the top on the partitions' views and flat, by interface. On the r11 databases the views read up to 41.0 ps more setup slack and 59.1 ps more hold slack than flat timing, and passed the register bus to lane 2 at +27.2 ps where flat timing failed it at -5.4 ps, so the check fails. The views leave out the 5% derate on the partitions' own paths, the early output delays and the slew at the partition pins; ``doc/integration.rst`` lists them with the interface table.
+``make views`` checks that every level has its GDS, LEF, Liberty at SS, TT and FF, final netlist, SPEF at SS and FF, and the constraints of both modes beside ``boundary.sdc``. ``make pin-tables`` writes ``doc/pin_orders.rst`` from the final DEFs (and refuses a missing file, a DEF without pins and a pin on no side, in ``make pin-tables-selftest``). ``make view-compare`` times the top on the partitions' views and flat, by interface. On the r11 databases the views read up to 41.0 ps more setup slack and 59.1 ps more hold slack than flat timing, and passed the register bus to lane 2 at +27.2 ps where flat timing failed it at -5.4 ps, so the check fails. On the r12 databases it fails again: the views read up to 70.5 ps more setup slack (the PHY ports at SS) and 61.1 ps more hold slack (hub to lane at SS) than flat timing, and pass the register bus to lane 2 at +21.1 ps where flat timing misses it by 9.6 ps. The views leave out the 5% derate on the partitions' own paths, the early output delays and the slew at the partition pins; ``doc/integration.rst`` lists them with the interface table.
 
 Not run or not checked
 ----------------------
 
 * ``make signoff`` from a clean checkout; the stages and checks above were started one by one.
 * The trim stage on the hub, the small-cell delay chains, and any change to the top's or the partitions' gating.
-* ``make view-compare`` on the r12 databases.
 * ``duplicates`` on this run's changes lists the legalization block of ``flow/top_balance.tcl`` against ``flow/eco.tcl`` and the chain-buffer removal of ``flow/trim.tcl`` against the skew trim of ``flow/cts.tcl``. Both were left, since merging them changes the scripts that built this run's partitions.

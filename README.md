@@ -32,7 +32,7 @@ The design is not signed off. The figures below name the run of the run table (`
 
 ## Status
 
-Open items stand in `signoff/pending` with their figures. Run r12 kept the r11 databases up to detailed routing where the flow in front of them was unchanged, and rebuilt the lane from a new trim stage after its route, the hub from its ECO and the top from its clock tree; a full `signoff run` on each is recorded in `runs/signoff.csv` and the record `runs/r12_routed_clock_fixes.rst`. The lane passes 28 checks and misses only hold, by 5.8 ps at FF on `phy_valid` to `in_valid_reg`, a PHY path whose SS setup slack leaves no room for a delay cell. The hub passes 28 and misses hold by 1.4 ps at FF on 4 endpoints; its ECO repair is now kept, routed by a whole detailed route, and its slew misses are gone. The top meets setup and hold at every corner; its short of r11 is gone, and it is open on one corner-spacing marker, on 2 pins over the 320 ps slew limit behind lane 2, on clock slew at 7 of 1,855 clock pins (worst 169 ps) and on levels. Flat timing misses setup by 9.6 ps on the register bus to lane 2, and the top's port registers sit 324 ps after the partition pins, which spread over 11.8 ps; hold passes flat in both modes. Idle power is 16.8% of full load against 15%; the tree buffers under no clock gate, most of them delay-chain buffers, draw 3.9 of its 5.4 mW. `make signoff` has not been run from a clean checkout as one command.
+Open items stand in `signoff/pending` with their figures. Run r12 kept the r11 databases up to detailed routing where the flow in front of them was unchanged, and rebuilt the lane from a new trim stage after its route, the hub from its ECO and the top from its clock tree; a full `signoff run` on each is recorded in `runs/signoff.csv` and the record `runs/r12_routed_clock_fixes.rst`. The lane passes 28 checks and misses only hold, by 5.8 ps at FF on `phy_valid` to `in_valid_reg`, a PHY path whose SS setup slack leaves no room for a delay cell. The hub passes 28 and misses hold by 1.4 ps at FF on 4 endpoints; its ECO repair is now kept, routed by a whole detailed route, and its slew misses are gone. The top meets setup and hold at every corner; its short of r11 is gone, and it is open on one corner-spacing marker, on 2 pins over the 320 ps slew limit behind lane 2, on clock slew at 7 of 1,855 clock pins (worst 169 ps) and on levels. Flat timing misses setup by 9.6 ps on the register bus to lane 2, and the top's port registers sit 324 ps after the partition pins, which spread over 11.8 ps; hold passes flat in both modes. The partitions' timing views read up to 70.5 ps more setup and 61.1 ps more hold slack than flat timing (`make view-compare`), so the top's sign-off on the views does not replace flat timing. Idle power is 16.8% of full load against 15%; the tree buffers under no clock gate, most of them delay-chain buffers, draw 3.9 of its 5.4 mW. `make signoff` has not been run from a clean checkout as one command.
 
 ## RTL freeze
 
@@ -40,8 +40,8 @@ The RTL is frozen at commit af6f86a. A later RTL change needs a reason from a re
 
 | level | die (um) | core (um) | utilization | source |
 |---|---|---|---|---|
-| lane | 101.628 x 94.500 | 101.088 x 93.960 | 58.8% after routing | sign-off, r11 |
-| hub | 42.768 x 195.000 | 42.228 x 194.400 | 64.6% after routing | sign-off, r11 |
+| lane | 101.628 x 94.500 | 101.088 x 93.960 | 58.8% after routing | sign-off, r12 |
+| hub | 42.768 x 195.000 | 42.228 x 194.400 | 64.7% after routing | sign-off, r12 |
 | top | 288.414 x 215.190 (1.34:1) | 287.874 x 214.650 | 79% with the partitions counted as macros, on the final database | flow report, r11 |
 
 ## Building and testing
@@ -57,6 +57,7 @@ The test command is `make test`. It runs the reference model's tests, the sign-o
 | `make signoff` | every level to GDS and views, `signoff run` on each, and the own checks; it names every dropped repair and fails if an own check fails |
 | `make views` | the hand-off views of every level, with the constraints of each mode |
 | `make pin-tables` | the pin tables of every level from its final DEF, into `doc/pin_orders.rst` |
+| `make pictures` | the layout pictures of the documents, from the final databases |
 | `make view-compare` | the worst slack of each interface between the levels, on the partitions' timing views and flat |
 | `make reset-xsim` | four-state reset simulation of the top |
 | `make scan-shift-LEVEL` | scan shift simulation through every chain |
@@ -74,4 +75,4 @@ No constraint file sets a transition limit on clock paths alone. The top's desig
 
 The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, the review of the plan in `doc/design_review.rst`, and the port budgets, pin orders and hand-off views in `doc/integration.rst`.
 
-Layout pictures of each level are in `doc/images/`: the lane and the hub after routing and fill (`lane_final.png`, `hub_final.png`, r11), the top after routing (`top_final.png`, r11), the top after placement (`top_place.png`, r06) and the top's trial route (`top_route_trial.png`, r09).
+Layout pictures of each level are in `doc/images/`, drawn by `make pictures` from the final databases without fillers and the power mesh: the lane, the hub and the top after routing (`lane_final.png`, `hub_final.png`, `top_final.png` and the small `top_small.png`, r12), the top after placement (`top_place.png`, r06) and the top's trial route (`top_route_trial.png`, r09).
