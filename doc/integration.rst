@@ -55,15 +55,15 @@ The top's sign-off times the partitions by their Liberty views. ``make view-comp
 
 The views leave out:
 
-* the 5% derate on the partitions' own paths, because ``write_timing_model`` writes the arcs without it. The setup and hold constraints of the partitions' inputs are therefore optimistic. On ``reg_wdata[26]`` of the lane the view's setup constraint is -142.8 ps, which the lane's own paths give without derates, against -118.8 ps with them. The top derates the clock-to-output delays of the views as cell delays.
+* the 5% derate on the partitions' own paths, because ``write_timing_model`` writes the arcs without it. The setup and hold constraints of the partitions' inputs are therefore optimistic. On ``reg_wdata[26]`` of the lane in run r11 the view's setup constraint is -142.8 ps, which the lane's own paths give without derates, against -118.8 ps with them. The top derates the clock-to-output delays of the views as cell delays.
 * the early delays of the partitions' outputs. Each output has one clock-to-output arc, from its latest path, and the top uses it for hold too.
 * the slew at the partitions' pins. The input constraints are single values, and the views are written with an ideal edge at the clock pin.
-* the partitions' registers in the mean clock arrival from which the top's port budgets count. At SS the mean is 494.5 ps on the views and 476.1 ps flat.
+* the partitions' registers in the mean clock arrival from which the top's port budgets count. At SS in run r11 the mean was 494.5 ps on the views and 476.1 ps flat.
 * every path inside a partition, and the shift mode, since the views are written from the functional constraints.
 * slew and capacitance limits on the partitions' pins, which the top's SDC covers with its own 320 ps transition limit.
 * SRAM timing beyond a typical view. The SRAM masters have a typical Liberty view only, derated by 10% at every corner, so every figure on a path through an SRAM, inside the views too, is an estimate.
 
-.. list-table:: Worst slack of each interface in run r11, flat and on the views (ps)
+.. list-table:: Worst slack of each interface in run r12, flat and on the views (ps)
    :header-rows: 1
 
    * - interface
@@ -72,72 +72,72 @@ The views leave out:
      - setup FF
      - hold FF
    * - PHY ports to lanes
-     - 32.4 / 58.2
-     - 35.9 / 80.8
-     - 205.1 / 229.6
-     - 0.1 / 28.8
+     - 34.7 / 105.2
+     - 80.7 / 95.3
+     - 200.4 / 248.8
+     - 24.3 / 32.9
    * - lane to hub
-     - 320.4 / 354.6
-     - 96.5 / 153.1
-     - 551.8 / 572.9
-     - 20.9 / 51.5
+     - 291.5 / 311.4
+     - 127.3 / 183.9
+     - 538.8 / 553.7
+     - 34.0 / 64.5
    * - hub to lane
-     - 241.0 / 253.6
-     - 160.2 / 219.3
-     - 539.8 / 549.5
-     - 62.0 / 94.5
+     - 268.2 / 281.0
+     - 144.7 / 205.8
+     - 545.9 / 555.8
+     - 59.6 / 92.6
    * - reset, top to partitions
-     - 25.0 / 59.6
-     - 439.4 / 445.3
-     - 342.2 / 370.0
-     - 248.6 / 249.1
+     - 46.2 / 81.4
+     - 367.9 / 387.1
+     - 376.3 / 404.7
+     - 181.3 / 190.0
    * - register bus, top to lane
-     - -5.4 / 27.2
-     - 216.3 / 216.7
-     - 316.9 / 339.1
-     - 105.1 / 111.4
+     - -9.6 / 21.1
+     - 164.1 / 165.4
+     - 323.3 / 344.5
+     - 84.8 / 90.6
    * - register bus, lane to top
-     - 208.9 / 213.8
-     - 56.9 / 76.4
-     - 429.8 / 432.4
-     - 2.9 / 13.6
+     - 175.2 / 180.0
+     - 89.3 / 109.3
+     - 412.5 / 414.6
+     - 32.7 / 42.7
    * - register bus, top to hub
-     - 194.8 / 219.8
-     - 210.0 / 234.7
-     - 471.6 / 488.1
-     - 95.8 / 110.0
+     - 228.9 / 253.5
+     - 206.6 / 228.3
+     - 495.8 / 513.3
+     - 99.0 / 112.5
    * - register bus, hub to top
-     - 492.4 / 497.5
-     - 74.0 / 89.2
-     - 641.5 / 644.9
-     - 29.2 / 37.6
+     - 447.4 / 450.7
+     - 107.1 / 123.6
+     - 614.4 / 617.0
+     - 45.3 / 54.3
    * - lane trigger to top
-     - 163.5 / 168.9
-     - 156.6 / 174.6
-     - 426.9 / 430.5
-     - 54.6 / 63.5
+     - 89.6 / 95.0
+     - 237.8 / 257.4
+     - 368.2 / 371.4
+     - 118.1 / 127.8
    * - timebase, trigger and ready, top to hub
-     - 268.9 / 309.9
-     - 207.9 / 228.9
-     - 529.4 / 559.9
-     - 97.2 / 109.3
+     - 306.1 / 339.5
+     - 191.9 / 211.7
+     - 552.6 / 579.1
+     - 80.3 / 90.6
    * - readout, hub to top
-     - 404.8 / 410.2
-     - 62.9 / 81.4
-     - 591.6 / 594.7
-     - 31.6 / 41.9
+     - 374.3 / 377.9
+     - 81.6 / 102.5
+     - 575.8 / 578.5
+     - 46.1 / 57.3
    * - scan in, top to partitions
-     - 176.6 / 181.1
-     - 11.4 / 63.9
-     - 415.8 / 417.5
-     - 1.7 / 34.7
+     - 198.1 / 241.1
+     - 26.6 / 44.1
+     - 423.4 / 451.9
+     - 11.4 / 26.4
    * - scan out, partitions to top
-     - 288.4 / 311.6
-     - 161.8 / 159.6
-     - 476.4 / 491.8
-     - 89.4 / 87.9
+     - 294.1 / 278.4
+     - 144.3 / 175.1
+     - 481.8 / 474.7
+     - 81.3 / 99.3
 
-The views read up to 41.0 ps more setup slack and 59.1 ps more hold slack than flat timing. They meet the register-bus setup to lane 2 at SS by 27.2 ps, the worst setup slack of the top's sign-off, where flat timing misses it by 5.4 ps, so ``make view-compare`` fails on run r11. The partition boundaries are judged by flat timing, and the views serve for the top's own paths.
+The views read up to 70.5 ps more setup slack and 61.1 ps more hold slack than flat timing. They meet the register-bus setup to lane 2 at SS by 21.1 ps, where flat timing misses it by 9.6 ps, so ``make view-compare`` fails on run r12 as it did on r11. The partition boundaries are judged by flat timing, and the views serve for the top's own paths.
 
 Constraints
 -----------
