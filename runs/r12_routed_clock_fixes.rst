@@ -138,7 +138,7 @@ Sign-off (``signoff run`` on each level; lane and hub recorded with ``--record``
      - -1.4 (4 endpoints, ``bank3_rdata`` to ``u_capture.bank_data``)
      - slack
    * - top
-     - FAIL on its first run (the electrical row below was not yet listed), 25 pass
+     - OPEN, 26 pass (its first run read FAIL, 25 pass, before the electrical row was listed)
      - +21.1
      - +19.6
      - electrical, routing, clocks, levels
@@ -257,5 +257,6 @@ Not run or not checked
 ----------------------
 
 * ``make signoff`` from a clean checkout; the stages and checks above were started one by one.
+* CI (``.ci/run`` on a clean clone, empty home) passed at commit 99d8022 in 15.5 minutes; the commits after it change documents and records only.
 * The trim stage on the hub, the small-cell delay chains, and any change to the top's or the partitions' gating.
 * ``duplicates`` on this run's changes lists the legalization block of ``flow/top_balance.tcl`` against ``flow/eco.tcl`` and the chain-buffer removal of ``flow/trim.tcl`` against the skew trim of ``flow/cts.tcl``. Both were left, since merging them changes the scripts that built this run's partitions.

@@ -32,7 +32,7 @@ The design is not signed off. The figures below name the run of the run table (`
 
 ## Status
 
-Open items stand in `signoff/pending` with their figures. Run r12 kept the r11 databases up to detailed routing where the flow in front of them was unchanged, and rebuilt the lane from a new trim stage after its route, the hub from its ECO and the top from its clock tree; a full `signoff run` on each is recorded in `runs/signoff.csv` and the record `runs/r12_routed_clock_fixes.rst`. The lane passes 28 checks and misses only hold, by 5.8 ps at FF on `phy_valid` to `in_valid_reg`, a PHY path whose SS setup slack leaves no room for a delay cell. The hub passes 28 and misses hold by 1.4 ps at FF on 4 endpoints; its ECO repair is now kept, routed by a whole detailed route, and its slew misses are gone. The top meets setup and hold at every corner; its short of r11 is gone, and it is open on one corner-spacing marker, on 2 pins over the 320 ps slew limit behind lane 2, on clock slew at 7 of 1,855 clock pins (worst 169 ps) and on levels. Flat timing misses setup by 9.6 ps on the register bus to lane 2, and the top's port registers sit 324 ps after the partition pins, which spread over 11.8 ps; hold passes flat in both modes. The partitions' timing views read up to 70.5 ps more setup and 61.1 ps more hold slack than flat timing (`make view-compare`), so the top's sign-off on the views does not replace flat timing. Idle power is 16.8% of full load against 15%; the tree buffers under no clock gate, most of them delay-chain buffers, draw 3.9 of its 5.4 mW. `make signoff` has not been run from a clean checkout as one command.
+Open items stand in `signoff/pending` with their figures. Run r12 kept the r11 databases up to detailed routing where the flow in front of them was unchanged, and rebuilt the lane from a new trim stage after its route, the hub from its ECO and the top from its clock tree; a full `signoff run` on each is recorded in `runs/signoff.csv` and the record `runs/r12_routed_clock_fixes.rst`. The lane passes 28 checks and misses only hold, by 5.8 ps at FF on `phy_valid` to `in_valid_reg`, a PHY path whose SS setup slack leaves no room for a delay cell. The hub passes 28 and misses hold by 1.4 ps at FF on 4 endpoints; its ECO repair is now kept, routed by a whole detailed route, and its slew misses are gone. The top, at SIGNOFF OPEN with 26 checks passing, meets setup and hold at every corner; its short of r11 is gone, and it is open on one corner-spacing marker, on 2 pins over the 320 ps slew limit behind lane 2, on clock slew at 7 of 1,855 clock pins (worst 169 ps) and on levels. Flat timing misses setup by 9.6 ps on the register bus to lane 2, and the top's port registers sit 324 ps after the partition pins, which spread over 11.8 ps; hold passes flat in both modes. The partitions' timing views read up to 70.5 ps more setup and 61.1 ps more hold slack than flat timing (`make view-compare`), so the top's sign-off on the views does not replace flat timing. Idle power is 16.8% of full load against 15%; the tree buffers under no clock gate, most of them delay-chain buffers, draw 3.9 of its 5.4 mW. `make signoff` has not been run from a clean checkout as one command.
 
 ## RTL freeze
 
