@@ -151,7 +151,7 @@ On the top:
   fail rules/Corner_Spacing/M4: 1 ... net2686 and partition_clock_trunk at 122.876 9.684 um
   fail slew/func/TT: 169 ps (at most 60), top_ack_reg/CLK; 7 of 1855 pins over
 
-The short of r11 is gone, and clock slew fell from 23 pins (worst 186.2 ps) to 7 (169 ps). The 7 pins lie behind ``clkbuf_1_1_0_core_clk_regs``, which stands 62 um from the centre of its 10 loads; one of them is a clock gate, so the leaf move after the tree passed it by. The corner-spacing marker lies on ``partition_clock_trunk``, which the balance stage routed again while every other net held its wires.
+The two slew misses are the first repeaters of lane 2's ``scan_out[6]`` and ``scan_out[5]``, which stand near the top's south edge 95 um below the lane's pins, so the lane's output drivers drive about 120 um of wire; the ECO found no stronger driver, since the pins' drivers lie inside the partition. The short of r11 is gone, and clock slew fell from 23 pins (worst 186.2 ps) to 7 (169 ps). The 7 pins lie behind ``clkbuf_1_1_0_core_clk_regs``, which stands 62 um from the centre of its 10 loads; one of them is a clock gate, so the leaf move after the tree passed it by. The corner-spacing marker lies on ``partition_clock_trunk``, which the balance stage routed again while every other net held its wires.
 
 Own checks on the final databases:
 
