@@ -154,12 +154,7 @@ dict for {instance directions} $crossing {
         lappend slacks -
         continue
       }
-      set worst [lindex $ends 0]
-      foreach end $ends {
-        if {[$end slack] < [$worst slack]} {
-          set worst $end
-        }
-      }
+      set worst [worst_end $ends]
       # path ends last only until the next search
       set start [get_full_name [[[$worst path] start_path] pin]]
       lappend slacks [ps [$worst slack]]

@@ -147,12 +147,7 @@ proc write_interface_slacks {file_name} {
         lappend row - - -
         continue
       }
-      set worst [lindex $ends 0]
-      foreach end $ends {
-        if {[$end slack] < [$worst slack]} {
-          set worst $end
-        }
-      }
+      set worst [worst_end $ends]
       # path ends last only until the next search
       set start [get_full_name [[[$worst path] start_path] pin]]
       lappend row [format %.1f [expr {[$worst slack] * 1e12}]] $start [get_full_name [$worst pin]]
@@ -186,4 +181,14 @@ proc write_interface_slacks {file_name} {
   }
   close $file
   return $problems
+}
+
+proc worst_end {ends} {
+  set worst [lindex $ends 0]
+  foreach end $ends {
+    if {[$end slack] < [$worst slack]} {
+      set worst $end
+    }
+  }
+  return $worst
 }
