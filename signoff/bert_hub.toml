@@ -23,6 +23,12 @@ model = ["sim/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
 
+# the hub's own register port, where the top's bridge would not see a stray acknowledge
+[[extra_bench]]
+top = "hub_port_tb"
+files = ["tb/bert_tb_pkg.sv", "tb/hub_port_tb.sv"]
+plusargs = ["+test=register_port"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
