@@ -199,16 +199,17 @@ repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 10
 # The endpoints are taken by name first, because the next path search frees
 # the paths that the last one returned, and reading them after it crashed the
 # timer. HB2xp67 in RVT adds about 72 ps at SS and 30 at FF, so it needs 90
-# ps of setup slack. Where less is left, HB1xp67 in SLVT adds about 17 ps at
-# SS and 10 at FF: on the lane's PHY registers, whose clock arrives up to 45
-# ps after the mean at FF, only that ratio fits the hold need into the setup
-# slack.
+# ps of setup slack. Below that, BUFx2 in SLVT adds about 16 ps at SS and 9 at
+# FF on a short net, where HB1xp67 in SLVT adds 27 and 10 (lane, r12 sign-off
+# reports): on the lane's PHY registers, whose clock arrives up to 45 ps after
+# the mean at FF, only the buffer's ratio fits the hold need into the 17 to
+# 23 ps of setup slack that their input budget leaves.
 proc delay_cell {setup} {
   if {$setup >= 90.0} {
     return HB2xp67_ASAP7_75t_R
   }
-  if {$setup >= 24.0} {
-    return HB1xp67_ASAP7_75t_SL
+  if {$setup >= 20.0} {
+    return BUFx2_ASAP7_75t_SL
   }
   return ""
 }
