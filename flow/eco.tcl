@@ -244,14 +244,16 @@ proc swap_hold_buffers {pin} {
   return $swapped
 }
 
-# Paths from the partition's input ports keep 15 ps: their budgets count
+# Paths from the partition's input ports keep 25 ps: their budgets count
 # from a register near the mean arrival, which sign-off chooses on its own
-# extraction, and in r11 it read the hub's scan_in and trigger_in paths 5 to
-# 11 ps worse than the flow (hold -5.9 ps at SS where the flow had over +5).
+# extraction, and the whole reroute moves the repaired nets off their
+# placement estimates. On the r12 hub the ECO left every input path at 15 ps
+# or more on its estimate, the flow's worst hold after the reroute was +7.7
+# ps, and sign-off read the bank read data paths at -1.4 ps.
 for {set round 1} {$round <= 6} {incr round} {
   set pins {}
-  foreach path [find_timing_paths -path_delay min -slack_max 15 -group_path_count 1000 -endpoint_path_count 1] {
-    set margin [expr {[[get_property $path startpoint] is_top_level_port] ? 15.0 : 5.0}]
+  foreach path [find_timing_paths -path_delay min -slack_max 25 -group_path_count 1000 -endpoint_path_count 1] {
+    set margin [expr {[[get_property $path startpoint] is_top_level_port] ? 25.0 : 5.0}]
     if {[get_property $path slack] < $margin} {
       lappend pins [$path pin]
     }
