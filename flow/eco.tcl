@@ -163,7 +163,30 @@ proc limit_violators {check} {
   return $pins
 }
 
+# place beside a partition pin, just outside the partition's nearest edge
+proc pin_outside {inst iterm gap} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  set pin [$iterm getBBox]
+  set x [expr {double([$pin xCenter]) / $dbu}]
+  set y [expr {double([$pin yCenter]) / $dbu}]
+  set edges [list \
+    [expr {$x - double([$box xMin]) / $dbu}] [list [expr {double([$box xMin]) / $dbu - $gap}] $y] \
+    [expr {double([$box xMax]) / $dbu - $x}] [list [expr {double([$box xMax]) / $dbu + $gap}] $y] \
+    [expr {$y - double([$box yMin]) / $dbu}] [list $x [expr {double([$box yMin]) / $dbu - $gap}]] \
+    [expr {double([$box yMax]) / $dbu - $y}] [list $x [expr {double([$box yMax]) / $dbu + $gap}]]]
+  set best ""
+  foreach {distance location} $edges {
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set place $location
+    }
+  }
+  return $place
+}
+
 set upsized {}
+set upsized_count 0
 foreach check {slew capacitance} {
   foreach pin_name [limit_violators $check] {
     set net [get_nets -quiet -of_objects [sta::find_pin $pin_name]]
@@ -174,6 +197,27 @@ foreach check {slew capacitance} {
       set cell_name [get_full_name [get_cells -of_objects $driver]]
       set inst [$block findInst [string map {"[" "\\[" "]" "\\]"} $cell_name]]
       if {$inst eq "NULL" || [lsearch -exact $upsized $cell_name] >= 0} {
+        continue
+      }
+      # A partition's output drives the whole top-level wire from inside the
+      # partition, so a buffer outside its pin takes the wire over.
+      if {[[$inst getMaster] isBlock]} {
+        if {[lsearch -exact $upsized [get_full_name $driver]] >= 0} {
+          continue
+        }
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        set port [string range [get_full_name $driver] [string length $cell_name]+1 end]
+        set iterm [$inst findITerm $port]
+        if {![llength $loads] || $iterm eq "NULL"} {
+          puts "eco: no buffer for [get_full_name $driver], over its $check limit"
+          continue
+        }
+        lassign [pin_outside $inst $iterm 2.0] x y
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $loads -location [list $x $y] \
+          -buffer_name pin_buffer_$upsized_count -net_name pin_buffered_$upsized_count
+        puts [format "eco: BUFx12f at %.2f %.2f um for %s at %s" $x $y [get_full_name $driver] $pin_name]
+        lappend upsized [get_full_name $driver]
+        incr upsized_count
         continue
       }
       set master [stronger_master [$inst getMaster]]
