@@ -402,3 +402,80 @@ One row per run that reached a stage worth recording. WNS and TNS are setup figu
      - 0
      -
      - 1,719
+   * - r13_closing_release
+     - ebe5ba6
+     - lane
+     - make signoff from a clean clone, final
+     - +3.3
+     - 0
+     - -6.8
+     - 0
+     - 0
+     -
+     - 2,729
+   * - r13_closing_release
+     - ebe5ba6
+     - hub
+     - make signoff from a clean clone, final
+     - +5.2
+     - 0
+     - +7.7
+     - 0
+     - 0
+     -
+     - 3,862
+   * - r13_closing_release
+     - ebe5ba6
+     - top
+     - make signoff from a clean clone, final
+     - +21.1
+     - 0
+     - +18.9
+     - 0
+     - 0
+     -
+     - 1,719
+   * - r14_eco_trials
+     - 932950c
+     - lane
+     - trial: ECO with BUFx2 delay cells, whole reroute, final
+     - +3.2
+     - 0
+     - +0.3
+     - 0
+     - 0
+     -
+     -
+   * - r14_eco_trials
+     - d2c4337
+     - hub
+     - trial: ECO with 25 ps input margin, whole reroute, final
+     - -4.1
+     - -4.1
+     - +9.1
+     - 0
+     - 0
+     -
+     -
+   * - r14_eco_trials
+     - 188e413
+     - top
+     - trial: ECO with pin buffers, final
+     - +21.1
+     - 0
+     - +18.9
+     - 0
+     - 0
+     -
+     -
+   * - r14_eco_trials
+     - 188e413
+     - top
+     - trial: pin buffers and a whole reroute, final
+     - +24.0
+     - 0
+     - +19.4
+     - 0
+     - 0
+     -
+     -
