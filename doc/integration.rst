@@ -63,7 +63,7 @@ The views leave out:
 * slew and capacitance limits on the partitions' pins, which the top's SDC covers with its own 320 ps transition limit.
 * SRAM timing beyond a typical view. The SRAM masters have a typical Liberty view only, derated by 10% at every corner, so every figure on a path through an SRAM, inside the views too, is an estimate.
 
-.. list-table:: Worst slack of each interface in run r12, flat and on the views (ps)
+.. list-table:: Worst slack of each interface in run r13, flat and on the views (ps)
    :header-rows: 1
 
    * - interface
@@ -137,7 +137,430 @@ The views leave out:
      - 481.8 / 474.7
      - 81.3 / 99.3
 
-The views read up to 70.5 ps more setup slack and 61.1 ps more hold slack than flat timing. They meet the register-bus setup to lane 2 at SS by 21.1 ps, where flat timing misses it by 9.6 ps, so ``make view-compare`` fails on run r12 as it did on r11. The partition boundaries are judged by flat timing, and the views serve for the top's own paths.
+The views read up to 70.5 ps more setup slack and 61.1 ps more hold slack than flat timing. They meet the register-bus setup to lane 2 at SS by 21.1 ps, where flat timing misses it by 9.6 ps, so ``make view-compare`` fails on run r13 as it did on r11 and r12. The partition boundaries are judged by flat timing, and the views serve for the top's own paths.
+
+Hand-off figures
+----------------
+
+The figures below come from run r13 on the final netlists and extracted parasitics of every level. Each names the target that produced it.
+
+Flat timing
+~~~~~~~~~~~
+
+``make flat-timing`` times the whole block in OpenSTA with the final netlist and the SS or FF parasitics of every level, in both modes. The partition boundaries are signed off here, because the partitions' timing views leave out what the previous section lists.
+
+.. list-table:: Flat timing, run r13 (ps)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS
+     - hold WNS
+     - worst path
+   * - func
+     - SS
+     - -9.6
+     - 26.6
+     - setup, ``reg_wdata[30]_reg/QN`` to ``u_lane2/u_regs.request_data[30]_reg/D``
+   * - func
+     - FF
+     - 190.9
+     - 7.7
+     - hold, ``scan_in[85]`` to ``u_hub/u_event_log.queue[3][47]_reg/SI``
+   * - shift
+     - SS
+     - 342.9
+     - 26.5
+     - hold, ``scan_in[85]`` to ``u_hub/u_event_log.queue[3][47]_reg/SI``
+   * - shift
+     - FF
+     - 364.9
+     - 7.7
+     - hold, ``scan_in[85]`` to ``u_hub/u_event_log.queue[3][47]_reg/SI``
+
+The worst slack of each interface, flat and on the views, is in the table of the previous section.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level's ``final`` stage reports the mean clock arrival at its registers, their spread and the mean of its port registers, counted from the level's own clock pin (``build/LEVEL/final.log``). Flat timing counts the partitions' arrivals from their pins inside the top.
+
+.. list-table:: Clock arrival at the registers from the level's clock pin, run r13 (ps)
+   :header-rows: 1
+
+   * - level
+     - clock
+     - corner
+     - register mean
+     - skew
+     - port registers
+     - port register mean
+     - port registers off the mean
+   * - ``bert_lane``
+     - ``core_clk``
+     - SS
+     - 354.9
+     - 37.5
+     - 277
+     - 356.5
+     - 16.4
+   * - ``bert_lane``
+     - ``core_clk``
+     - FF
+     - 226.1
+     - 25.2
+     - 277
+     - 228.5
+     - 10.6
+   * - ``bert_hub``
+     - ``core_clk``
+     - SS
+     - 348.9
+     - 43.4
+     - 885
+     - 347.6
+     - 22.4
+   * - ``bert_hub``
+     - ``core_clk``
+     - FF
+     - 230.6
+     - 36.3
+     - 885
+     - 231.3
+     - 19.2
+   * - ``bert_top``
+     - ``axi_clk``
+     - SS
+     - 515.5
+     - 10.8
+     - 89
+     - 515.6
+     - 7.2
+   * - ``bert_top``
+     - ``axi_clk``
+     - FF
+     - 322.9
+     - 9.8
+     - 89
+     - 322.9
+     - 7.8
+   * - ``bert_top``
+     - ``core_clk``
+     - SS
+     - 509.0
+     - 80.4
+     - 98
+     - 509.6
+     - 66.6
+   * - ``bert_top``
+     - ``core_clk``
+     - FF
+     - 333.4
+     - 67.1
+     - 98
+     - 332.3
+     - 54.7
+
+.. list-table:: ``core_clk`` in flat timing at SS, run r13 (ps)
+   :header-rows: 1
+
+   * - instance
+     - clock pin
+     - port register mean
+     - insertion
+   * - ``u_lane0``
+     - 175.3
+     - 522.4
+     - 347.1
+   * - ``u_lane1``
+     - 175.6
+     - 521.0
+     - 345.3
+   * - ``u_lane2``
+     - 187.1
+     - 533.1
+     - 346.0
+   * - ``u_lane3``
+     - 185.3
+     - 529.3
+     - 344.0
+   * - ``u_hub``
+     - 180.4
+     - 526.3
+     - 345.8
+   * - ``top``
+     - 
+     - 504.9
+     - 324.2
+
+At SS the partition clock pins lie within 11.8 ps of each other, and the top's row counts from their mean.
+
+.. list-table:: ``core_clk`` in flat timing at FF, run r13 (ps)
+   :header-rows: 1
+
+   * - instance
+     - clock pin
+     - port register mean
+     - insertion
+   * - ``u_lane0``
+     - 117.2
+     - 341.9
+     - 224.7
+   * - ``u_lane1``
+     - 104.9
+     - 328.6
+     - 223.7
+   * - ``u_lane2``
+     - 124.5
+     - 348.4
+     - 223.8
+   * - ``u_lane3``
+     - 115.6
+     - 338.7
+     - 223.0
+   * - ``u_hub``
+     - 119.3
+     - 349.9
+     - 230.6
+   * - ``top``
+     - 
+     - 331.4
+     - 215.1
+
+At FF the partition clock pins lie within 19.6 ps of each other, and the top's row counts from their mean.
+
+Latency
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - cycles
+     - source
+   * - bank read, request registered in the hub to data in the hub input register, every bank
+     - 4
+     - formal proof, ``make bank-latency``
+   * - lane error to ``trig_out``
+     - 4
+     - testbench run ``trigger_latency``, on RTL and on the synthesized netlists in the sign-off's bench check
+
+Power
+~~~~~
+
+``make idle-power`` simulates the final netlists with the SRAM models through an idle window (lanes idle, capture disarmed, registers polled over AXI4-Lite) and a window of the sustained workload, and times the activity of each with the typical libraries and the extracted parasitics. The requirement counts standard-cell power, so the SRAMs are listed apart.
+
+.. list-table:: Power by level and part, run r13 (mW)
+   :header-rows: 1
+
+   * - level
+     - part
+     - idle
+     - full load
+   * - hub
+     - clock buffers, gated
+     - 0.105
+     - 3.016
+   * - hub
+     - clock buffers, ungated
+     - 1.175
+     - 1.175
+   * - hub
+     - clock gates, gated
+     - 0.006
+     - 0.221
+   * - hub
+     - clock gates, ungated
+     - 0.025
+     - 0.076
+   * - hub
+     - hold buffers
+     - 0.002
+     - 0.079
+   * - hub
+     - logic
+     - 0.032
+     - 3.116
+   * - hub
+     - registers, gated
+     - 0.016
+     - 1.804
+   * - hub
+     - registers, ungated
+     - 0.018
+     - 0.019
+   * - hub
+     - sram
+     - 0.129
+     - 0.309
+   * - lanes
+     - clock buffers, gated
+     - 0.257
+     - 7.513
+   * - lanes
+     - clock buffers, ungated
+     - 1.739
+     - 1.739
+   * - lanes
+     - clock gates, gated
+     - 0.010
+     - 0.224
+   * - lanes
+     - clock gates, ungated
+     - 0.016
+     - 0.066
+   * - lanes
+     - hold buffers
+     - 0.004
+     - 0.081
+   * - lanes
+     - logic
+     - 0.163
+     - 5.635
+   * - lanes
+     - registers, gated
+     - 0.042
+     - 3.341
+   * - lanes
+     - registers, ungated
+     - 0.029
+     - 0.029
+   * - lanes
+     - sram
+     - 2.062
+     - 50.531
+   * - top
+     - clock buffers, gated
+     - 0.296
+     - 0.908
+   * - top
+     - clock buffers, ungated
+     - 1.007
+     - 1.007
+   * - top
+     - clock gates, ungated
+     - 0.060
+     - 0.085
+   * - top
+     - hold buffers
+     - 0.006
+     - 0.096
+   * - top
+     - logic
+     - 0.175
+     - 0.873
+   * - top
+     - registers, gated
+     - 0.141
+     - 0.750
+   * - top
+     - registers, ungated
+     - 0.046
+     - 0.046
+   * - all
+     - standard cells
+     - 5.369
+     - 31.898
+   * - all
+     - SRAMs
+     - 2.191
+     - 50.840
+
+Idle draws 16.8% of the full-load standard-cell power, against 15%.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The sign-off's ``ir`` check of each level, at its full-load power with 3 mW for each SRAM:
+
+.. list-table:: Static IR drop, run r13
+   :header-rows: 1
+
+   * - level
+     - drop
+     - share of the 3%
+   * - ``bert_lane``
+     - 0.30% (2.1 mV)
+     - 1%
+   * - ``bert_hub``
+     - 0.53% (3.7 mV)
+     - 1%
+   * - ``bert_top``
+     - 1.90% (13.3 mV)
+     - 2%
+
+Cell mix
+~~~~~~~~
+
+``make vt-share`` counts the standard cells of each final netlist by threshold voltage, taps and fill left out.
+
+.. list-table:: Standard cells by threshold voltage, run r13
+   :header-rows: 1
+
+   * - level
+     - cells
+     - LVT
+     - RVT
+     - SLVT, at most 35%
+   * - ``bert_lane``
+     - 19,721
+     - 19.4%
+     - 63.1%
+     - 17.6%
+   * - ``bert_hub``
+     - 23,122
+     - 31.4%
+     - 53.7%
+     - 14.9%
+   * - ``bert_top``
+     - 10,671
+     - 29.6%
+     - 57.1%
+     - 13.3%
+
+Scan chains
+~~~~~~~~~~~
+
+Every chain is flushed by ``make scan-shift-LEVEL`` on the final netlist of its level, the top's with the partitions' chains brought to its ports. A chain passes when the shifted pattern leaves it after exactly as many cycles as it has flops, inverted where the chain holds an odd number of inversions, since ``SDFHx1`` has only an inverted output.
+
+.. list-table:: Scan chains, run r13
+   :header-rows: 1
+
+   * - level
+     - chains
+     - longest
+     - ports of the level
+     - ports of the top
+   * - ``bert_lane``
+     - 16
+     - 172 flops, PASS in ``make scan-shift-lane``
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - chains 0 to 15 for lane 0, 16 to 31 for lane 1, 32 to 47 for lane 2, 48 to 63 for lane 3
+   * - ``bert_hub``
+     - 24
+     - 219 flops, PASS in ``make scan-shift-hub``
+     - ``scan_in[23:0]``, ``scan_out[23:0]``
+     - chains 64 to 87
+   * - ``bert_top``
+     - 12 of its own
+     - 219 flops, PASS in ``make scan-shift-top``
+     - ``scan_in[99:0]``, ``scan_out[99:0]``
+     - chains 88 to 99
+
+Resets
+~~~~~~
+
+Each reset's minimum length is derived in the interface chapter, section Clocks and resets. ``make reset-xsim`` holds them at 24 ``core_clk`` and 16 ``axi_clk`` cycles in a four-state simulation of the final netlists and finds no control output unknown after the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+   * - ``core_rst_n``
+     - 24 ``core_clk`` cycles
+   * - ``axi_rst_n``
+     - 16 ``axi_clk`` cycles
 
 Constraints
 -----------
@@ -483,6 +906,27 @@ The PHY pins of each lane face the lane across the west margin, with lane 0 nort
 Supply feed
 -----------
 
-The top is fed at modelled bump sites on M9, each a 16 um pad. The sites stand in nine columns 30 um apart (x = 15 to 255 um) and five rows 41.4 um apart (y = 20.7 to 186.3 um). The columns alternate between the rails, starting with VDD, so each rail's bumps are 60 um apart along a row. The M9 mesh runs a strap of the column's rail under the centre of every bump column. The sign-off configuration feeds each bump at three points on that strap, at its centre and 6 um to either side. The sites follow the first outline and must be moved with the die outline once the floorplan fixes it.
+The top carries its supply mesh on M8 and M9 and is fed at modelled bump sites on M9, each a 16 um pad over the middle of an M9 strap of its own rail. The sites stand in 14 columns and five rows. VDD columns stand at x = 7.47 um and every 43.2 um after it, VSS columns at x = 25.87 um and every 43.2 um after it, so the rails alternate, and the rows stand at y = 20.7 um and every 41.4 um after it, 70 sites in all on the 288.4 by 215.2 um die. The sign-off configuration feeds each site at three points on its strap, at its centre and 6 um to either side.
 
 The partitions are fed through their M6 supply pins. Static IR drop is shared as 1% inside each partition and 2% in the top, with 3 mW for each SRAM.
+
+Integrator's part
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - what the block assumes
+   * - clocks
+     - ``core_clk`` at 888.889 ps and ``axi_clk`` at twice that period, with aligned rising edges at the block's pins, timed as one synchronous pair. Skew between the two pins and jitter must fit in the 27 ps setup and 8 ps hold uncertainty of the constraints. Each clock pin is driven like ``BUFx2_ASAP7_75t_R``.
+   * - resets
+     - ``core_rst_n`` and ``axi_rst_n`` are asserted asynchronously, in any order, and held low for at least 24 ``core_clk`` and 16 ``axi_clk`` cycles with both clocks running. They are released synchronously inside the block.
+   * - functional use
+     - ``scan_en`` and ``test_mode`` tied or driven low.
+   * - test
+     - ``test_mode`` high, both resets held high by the tester, ``scan_en`` high to shift at up to a 10 ns period on ``core_clk`` and ``axi_clk``, 100 chains of at most 219 flops from ``scan_in[99:0]`` to ``scan_out[99:0]``. There is no capture mode and no test compression.
+   * - port timing
+     - the budgets of the top in section Budgets of the top, counted from the mean clock arrival at the top's port registers, with every input driven like ``BUFx2_ASAP7_75t_R`` and 10 fF on every output.
+   * - supply
+     - VDD and VSS delivered on M9 at the bump sites of section Supply feed, or the static IR drop analysis repeated for the chip's own bumps, since the 2% of the top was measured with those sites.
