@@ -2,37 +2,53 @@
 
 Tatting-BERT is the four-lane DisplayPort 8b/10b compliance and bit-error-rate analyzer of a protocol analyzer ASIC, built in ASAP7 at 1.125 GHz. Each lane takes one 10-bit symbol per cycle from the PHY elastic buffer, finds symbol alignment blind, decodes 8b/10b with running disparity, runs PRBS7/9/15/23/31, DP-scrambler, D10.2 and 80-bit custom checkers until one locks, and counts errors in 48-bit counters with a burst-length histogram. The hub deskews the lanes, stripes a 64-bit four-lane capture word per cycle across a ring of sixteen SRAMs and timestamps error bursts into an event log. The top holds the AXI4-Lite register port, the AXI4-Stream readout, the timebase and the trigger pins. The design has three levels: the lane partition (placed four times), the hub partition and the top.
 
-![top level after routing, run r12](doc/images/top_small.png)
+![top level after routing, run r13](doc/images/top_small.png)
 
-The design is not signed off. The figures below name the run of the run table (`runs/runs.rst`) that made them.
+The design is not signed off. The figures below name the run of the run table (`runs/runs.rst`) that made them. Run r13, the closing run of release 1.0, rebuilt every level from a clean clone and repeated the databases of r12 byte for byte.
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, lane | 1.125 GHz, SS 0.63 V 100 C, hold at FF | sign-off on the final database: setup +1.4 ps at SS, hold -5.8 ps at FF on one endpoint (`phy_valid`), 0 routing markers | r12 |
-| core clock, hub | as above | sign-off on the final database: setup +5.4 ps at SS, hold -1.4 ps at FF on 4 endpoints, 0 routing markers, no pin over the slew limit | r12 |
-| core clock, top | as above | sign-off on the final database: setup and hold met at every corner; 1 routing marker (corner spacing on M4) | r12 |
-| setup and hold with extracted parasitics, flat | met at SS and FF, both modes | -9.6 ps setup at SS (register bus to lane 2); hold met at FF in both modes, on the final netlists of every level | `make flat-timing`, r12 |
-| clock insertion at port registers | one common target, 350 ps | in flat timing the lanes reach their port registers 344.0 to 347.1 ps and the hub 345.8 ps after their pins; the pins spread over 11.8 ps, and the top's port registers sit 324.2 ps after them | `make flat-timing`, r12 |
-| port registers from their mean | 44 ps (5% of the period) | 16.4 ps lane, 22.4 ps hub on the final routes; the top's clocks check passes it | r12 |
+| core clock, lane | 1.125 GHz, SS 0.63 V 100 C, hold at FF | sign-off on the final database: setup +1.4 ps at SS, hold -5.8 ps at FF on one endpoint (`phy_valid`), 0 routing markers | r13 |
+| core clock, hub | as above | sign-off on the final database: setup +5.4 ps at SS, hold -1.4 ps at FF on 4 endpoints, 0 routing markers, no pin over the slew limit | r13 |
+| core clock, top | as above | sign-off on the final database: setup and hold met at every corner; 1 routing marker (corner spacing on M4) | r13 |
+| setup and hold with extracted parasitics, flat | met at SS and FF, both modes | -9.6 ps setup at SS (register bus to lane 2); hold met at FF in both modes, on the final netlists of every level | `make flat-timing`, r13 |
+| clock insertion at port registers | one common target, 350 ps | in flat timing the lanes reach their port registers 344.0 to 347.1 ps and the hub 345.8 ps after their pins; the pins spread over 11.8 ps, and the top's port registers sit 324.2 ps after them | `make flat-timing`, r13 |
+| port registers from their mean | 44 ps (5% of the period) | 16.4 ps lane, 22.4 ps hub on the final routes; the top's clocks check passes it | r13 |
 | readout throughput | 4,000 symbols per 1,000 cycles | 4,000 | bench `test=workload` |
 | lane error to `trig_out` | at most 7 cycles | 4 | bench `test=trigger_latency` |
 | bank read latency | at most 8 cycles, identical for every bank | 4, proved for every bank | `make bank-latency` |
 | cells | lane 19,000, hub 19,000, top 9,000 | 16,492, 15,315, 5,077 after synthesis | r11 |
-| SLVT share | at most 35% | 17.6% lane, 14.9% hub, 13.3% top on the final netlists | `make vt-share`, r12 |
-| starting utilization | lane 54%, hub 52% | 58.8% lane and 64.7% hub after routing | r12 |
+| SLVT share | at most 35% | 17.6% lane, 14.9% hub, 13.3% top on the final netlists | `make vt-share`, r13 |
+| starting utilization | lane 54%, hub 52% | 58.8% lane and 64.7% hub after routing | r13 |
 | outline | about 1.3:1 | 288.4 x 215.2 um, 1.34:1 | `make check-floorplan-top`, r11 |
 | channels between partitions | at most 12 um | 6.0 um, margins 10.0 um | `make check-floorplan-top` |
 | scan chains | at most 250 flops | 172 lane, 219 hub, 161 top; every chain of every level flushes on its final netlist (16, 24 and 100 chains, the top's with the partitions' chains brought to its ports) | r02, r11, `make scan-shift-LEVEL` |
-| static IR drop | 1% in each partition, 2% at the top | 0.30% lane, 0.53% hub in sign-off; the top's ir check passes on the bump sites over its M9 straps | r12 |
-| idle standard-cell power | at most 15% of full load | 16.8% (5.37 of 31.90 mW) on the final netlists with extracted parasitics | `make idle-power`, r12 |
-| bench coverage | 90% of lines and branches | 100% of lines at every level; 99.0% of branches at the lane (311 of 314), 100% at the hub, 99.0% at the top in r11 | sign-off, r12 (top r11) |
-| mutants caught | 85%, and 70% in control logic | 93.3% and 90% at the top, 93.3% and 95% at the lane, 96.7% and 95% at the hub; no bench check can kill the nine survivors, for the reasons in the record of r12 | sign-off, r12 |
+| static IR drop | 1% in each partition, 2% at the top | 0.30% lane, 0.53% hub in sign-off; the top's ir check passes on the bump sites over its M9 straps | r13 |
+| idle standard-cell power | at most 15% of full load | 16.8% (5.37 of 31.90 mW) on the final netlists with extracted parasitics | `make idle-power`, r13 |
+| bench coverage | 90% of lines and branches | 100% of lines at every level; 99.0% of branches at the lane (311 of 314), 100% at the hub, 99.0% at the top in r11 | sign-off, r13 (top r11) |
+| mutants caught | 85%, and 70% in control logic | 93.3% and 90% at the top, 93.3% and 95% at the lane, 96.7% and 95% at the hub; a bench of the hub's register port, added after the release, catches hub mutant 95 (`runs/mutant_tests.rst`); the other eight survivors cannot be caught through the ports, for the reasons given there | sign-off, r13 |
 
-## Status
+## Release 1.0
 
-Open items stand in `signoff/pending` with their figures. Run r12 kept the r11 databases up to detailed routing where the flow in front of them was unchanged, and rebuilt the lane from a new trim stage after its route, the hub from its ECO and the top from its clock tree; a full `signoff run` on each is recorded in `runs/signoff.csv` and the record `runs/r12_routed_clock_fixes.rst`. The lane passes 28 checks and misses only hold, by 5.8 ps at FF on `phy_valid` to `in_valid_reg`, a PHY path whose SS setup slack leaves no room for a delay cell. The hub passes 28 and misses hold by 1.4 ps at FF on 4 endpoints; its ECO repair is now kept, routed by a whole detailed route, and its slew misses are gone. The top, at SIGNOFF OPEN with 26 checks passing, meets setup and hold at every corner; its short of r11 is gone, and it is open on one corner-spacing marker, on 2 pins over the 320 ps slew limit behind lane 2, on clock slew at 7 of 1,855 clock pins (worst 169 ps) and on levels. Flat timing misses setup by 9.6 ps on the register bus to lane 2, and the top's port registers sit 324 ps after the partition pins, which spread over 11.8 ps; hold passes flat in both modes. The partitions' timing views read up to 70.5 ps more setup and 61.1 ps more hold slack than flat timing (`make view-compare`), so the top's sign-off on the views does not replace flat timing. Idle power is 16.8% of full load against 15%; the tree buffers under no clock gate, most of them delay-chain buffers, draw 3.9 of its 5.4 mW. `make signoff` has not been run from a clean checkout as one command.
+Release 1.0 is commit ebe5ba6 (tag `v1.0`), built by run r13: one `make signoff` from a clean clone into an empty build folder, followed by `signoff run signoff/NAME.toml --release` on each level (record `runs/r13_closing_release.rst`). No level is signed off. Every level's `signoff run` reads SIGNOFF OPEN, and each release run reads SIGNOFF FAIL, since a release admits no open item. The open items, with their figures and causes, are:
+
+| item | figure in r13 | cause |
+|---|---|---|
+| lane hold | -5.8 ps at FF on `phy_valid` to `in_valid_reg` | the ECO's delay cell costs more setup at SS than the PHY paths' 21 to 24 ps |
+| hub hold | -1.4 ps at FF on 4 bank read data endpoints | after the whole reroute, sign-off reads these paths more than 15 ps worse than the ECO's estimate, so its 15 ps margin did not cover them |
+| top routing | 1 corner-spacing marker on M4 (`partition_clock_trunk`) | the balance stage routes the clock trunk while every other wire is held, and the router does not judge corner spacing against held wires |
+| top slew | 2 pins over 320 ps at SS (386.5 ps) | lane 2's `scan_out[5]` and `[6]` drive about 95 um from inside the lane, and the ECO found no stronger cell |
+| top clock slew | 7 of 1,855 clock pins over 60 ps at TT (worst 169 ps) | one leaf buffer serves register groups up to 158 um apart |
+| top levels | the lane's and the hub's runs are open | as above |
+| flat timing | -9.6 ps setup at SS on the register bus to lane 2; partition clock pins spread over 11.8 ps against 5 | the balance stage raised every pin to the latest, so the top's port registers sit 324 ps after them against 350 |
+| idle power | 16.8% of full load against 15% | the ungated tree buffers, mostly delay-chain BUFx16f cells, draw 3.9 of the 5.4 mW |
+| timing views | up to 70.5 ps more setup and 61.1 ps more hold slack than flat timing | the views leave out the partitions' derate, early output delays and pin slew |
+
+SRAM timing rests on the typical-only Liberty view of the SRAM macros, derated by 10% at every corner, so every figure on an SRAM path is an estimate.
+
+After the release, main carries changes that were tried on the release's databases but have not been through a full run (`runs/r14_eco_trials.rst`): a BUFx2 SLVT delay cell in the ECO, with which the lane's sign-off timing passed (setup +2.8 ps, hold +3.0 ps, with the 15 ps margin of the release); a 25 ps hold margin on the partitions' input paths, with which the hub's hold passed (+0.2 ps) while its reroute left a new setup miss of -4.1 ps; and a buffer beside a partition pin whose wire is over the slew limit, with which the top's electrical check passed. A bench of the hub's register port (`runs/mutant_tests.rst`) catches one more mutant.
 
 ## RTL freeze
 
