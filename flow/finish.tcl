@@ -7,6 +7,76 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints
 
+# setup on the routed database
+# The whole reroute takes every net again from its guides, so a path that the
+# ECO left alone can come out slower: the hub's trial of r14 read -4.1 ps at
+# SS on u_regs.addr_q[7] to reg_rdata[12], an RVT INVx2 driving 18.4 fF.
+# Cells of the same function and size have the same layout in each threshold
+# flavour, so a cell on a path under the margin takes the SLVT flavour without
+# any new wire. A register, a delay cell, a hold buffer, and a cell on a path
+# whose hold slack is under 15 ps keep theirs, since the faster cell also
+# shortens the hold paths through it.
+set spef [file rootname $::env(IN_DB)].spef
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+proc hold_through {cell} {
+  set worst ""
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    set path [lindex [find_timing_paths -path_delay min -through $pin] 0]
+    if {$path eq ""} {
+      continue
+    }
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set barred [lsort -unique [lmap cell [get_lib_cells $::env(DONT_USE)] {get_name $cell}]]
+set setup_margin 5.0
+set swapped_total 0
+for {set round 1} {$round <= 4} {incr round} {
+  set cells {}
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 200 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {![$pin is_top_level_port]} {
+        set cell [get_cells -of_objects $pin]
+        dict set cells [get_full_name $cell] $cell
+      }
+    }
+  }
+  set swapped 0
+  dict for {name cell} $cells {
+    set inst [$block findInst [string map {"[" "\\[" "]" "\\]"} $name]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [regexp {^hold} $name]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(\w+)_ASAP7_75t_(R|L)$} $master -> stem vt] || [regexp {^(HB|DFF|SDF|DHL|DLL|ICG|ASYNC)} $stem]} {
+      continue
+    }
+    set faster [[ord::get_db] findMaster ${stem}_ASAP7_75t_SL]
+    if {$faster eq "NULL" || [lsearch -exact $barred [$faster getName]] >= 0} {
+      continue
+    }
+    set hold [hold_through $cell]
+    if {$hold ne "" && $hold < 15.0} {
+      continue
+    }
+    $inst swapMaster $faster
+    puts "finish: $name from $master to [$faster getName] for setup"
+    incr swapped
+  }
+  incr swapped_total $swapped
+  if {!$swapped} {
+    break
+  }
+}
+puts "finish: $swapped_total cells took the SLVT flavour for setup"
+
 # filler cells
 # Fillers carry only the rails, so they go in after routing. A gap takes the
 # flavour of its neighbours, so every flavour in use is offered.
