@@ -20,6 +20,9 @@ STAGES := synth floorplan pdn global_place place cts global_route route trim bal
 
 # clock tree
 export CLOCK_INSERTION := 350
+# Rounds of the top's partition clock pin balance: delay stages in each but the
+# last, buffer sizes in the last (flow/top_balance.tcl).
+BALANCE_ROUNDS := 5
 
 # Routes repeat exactly only at a fixed thread count, so each level has its own.
 threads_lane := 8
@@ -216,18 +219,18 @@ $(BUILD)/$(1)/trim.odb: $(BUILD)/$(1)/trim.hash
 	$(call run,$(1),trim) env IN_DB=$(BUILD)/$(1)/route.odb IN_SPEF=$(BUILD)/$(1)/route.spef $$($(1)_env) \
 	  $(openroad) -log $(BUILD)/$(1)/trim.log flow/trim.tcl
 
-$(eval $(call stamp,$(1),balance,$(BUILD)/$(1)/route.odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/top_balance.tcl flow/eco_routing.tcl,$(threads_$(1))))
+$(eval $(call stamp,$(1),balance,$(BUILD)/$(1)/route.odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/top_balance.tcl flow/eco_routing.tcl,$(threads_$(1)) $(BALANCE_ROUNDS)))
 $(BUILD)/$(1)/balance.odb: $(BUILD)/$(1)/balance.hash
 	@rm -f $(BUILD)/$(1)/balance_dropped
-	@for round in 1 2 3; do \
+	@for round in $$(shell seq $(BALANCE_ROUNDS)); do \
 	  if [ $$$$round -eq 1 ]; then input=$(BUILD)/$(1)/route; else input=$(BUILD)/$(1)/balance_$$$$((round - 1)); fi; \
 	  echo "== $(1) balance round $$$$round"; \
 	  /usr/bin/time -f "%e s, %M kB peak" -o $(BUILD)/$(1)/balance_$$$$round.time \
-	    env BALANCE_ROUND=$$$$round IN_DB=$$$$input.odb IN_SPEF=$$$$input.spef $$($(1)_env) \
+	    env BALANCE_ROUND=$$$$round BALANCE_ROUNDS=$(BALANCE_ROUNDS) IN_DB=$$$$input.odb IN_SPEF=$$$$input.spef $$($(1)_env) \
 	    $(openroad) -log $(BUILD)/$(1)/balance_$$$$round.log flow/top_balance.tcl || exit 1; \
 	done
-	@cp $(BUILD)/$(1)/balance_3.odb $(BUILD)/$(1)/balance.odb
-	@cp $(BUILD)/$(1)/balance_3.spef $(BUILD)/$(1)/balance.spef
+	@cp $(BUILD)/$(1)/balance_$(BALANCE_ROUNDS).odb $(BUILD)/$(1)/balance.odb
+	@cp $(BUILD)/$(1)/balance_$(BALANCE_ROUNDS).spef $(BUILD)/$(1)/balance.spef
 	@if [ -f $(BUILD)/$(1)/balance_dropped ]; then echo "WARNING $(1): $$$$(cat $(BUILD)/$(1)/balance_dropped)"; fi
 
 $(eval $(call stamp,$(1),eco,$(BUILD)/$(1)/$(eco_input_$(1)).odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/eco.tcl flow/eco_routing.tcl flow/eco_markers.tcl,$(threads_$(1)) $(final_input_$(1))))

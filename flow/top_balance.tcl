@@ -3,15 +3,18 @@
 # routed pins spread over 30 ps at SS against the 5 ps window. Placement
 # estimates of new or moved nets on a routed database were off by 20 ps and
 # more in trials, while resizing a buffer on its extracted nets was within
-# 1 ps. So the first two rounds put delay stages in front of the early pins'
-# buffers by the measured shortfall, and the third, on the second round's
+# 1 ps. So each round but the last puts delay stages in front of the early
+# pins' buffers by the measured shortfall, and the last, on the round before's
 # extraction, only resizes the buffers. Each round routes the changed nets
-# while every other net holds its wires, in a session of its own.
+# while every other net holds its wires, in a session of its own. In r13 three
+# rounds left the pins 12.0 ps apart: lane 1 stood 11.7 ps short after the
+# second, where a 14 ps stage would have served but the third only resized.
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/reports.tcl
 source $::env(FLOW_DIR)/eco_routing.tcl
 
 set round $::env(BALANCE_ROUND)
+set last $::env(BALANCE_ROUNDS)
 set result $out/balance_$round
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
@@ -59,7 +62,7 @@ foreach inst [$block getInsts] {
 }
 set arrivals [pin_arrivals $leaves]
 report_pins routed $arrivals
-if {[spread_of $arrivals] <= ($round < 3 ? 5.0 : 2.0)} {
+if {[spread_of $arrivals] <= ($round < $last ? 5.0 : 2.0)} {
   puts "balance: round $round: nothing to do, the routed database passes unchanged"
   pass_through
 }
@@ -83,8 +86,9 @@ global_route -start_incremental
 
 # delay stages
 # A BUFx2 stage on a short net adds about 14 ps at SS.
-if {$round < 3} {
+if {$round < $last} {
   set latest [tcl::mathfunc::max {*}$arrivals]
+  set total 0
   foreach {leaf pin} $leaves arrival $arrivals {
     set stages [expr {int(round(($latest - $arrival) / 14.0))}]
     lassign [$leaf getLocation] x y
@@ -94,6 +98,11 @@ if {$round < 3} {
         -buffer_name [$leaf getName]_delay_${round}_$stage -net_name [$leaf getName]_delayed_${round}_$stage
     }
     puts [format "balance: round $round: %s takes %d delay stages for %.1f ps" [$leaf getName] $stages [expr {$latest - $arrival}]]
+    incr total $stages
+  }
+  if {!$total} {
+    puts "balance: round $round: no pin is a delay stage short, the routed database passes unchanged"
+    pass_through
   }
 }
 
@@ -101,7 +110,7 @@ if {$round < 3} {
 # SLVT only, like the rest of the tree, so that the pins keep together at
 # every corner. Each buffer takes the size that brings its pin nearest the
 # latest pin's earliest arrival.
-if {$round == 3} {
+if {$round == $last} {
   set sizes [lmap size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10} {string cat $size _ASAP7_75t_SL}]
   set choices {}
   foreach {leaf pin} $leaves {
@@ -124,7 +133,7 @@ if {$round == 3} {
       }
     }
     if {$best ne [[$leaf getMaster] getName]} {
-      puts [format "balance: round 3: %s from %s to %s, %.1f ps for %.1f ps" [$leaf getName] \
+      puts [format "balance: round %s: %s from %s to %s, %.1f ps for %.1f ps" $round [$leaf getName] \
         [[$leaf getMaster] getName] $best [dict get $choices $leaf $best] $wanted]
       $leaf swapMaster [[ord::get_db] findMaster $best]
     }
