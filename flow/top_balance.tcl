@@ -172,7 +172,36 @@ foreach {leaf pin} $leaves {
   }
 }
 global_route -end_incremental
-lassign [free_with_neighbours $block $rerouted] rerouted neighbours
+
+# neighbours, with a margin round the guides
+# The neighbour search of the ECO's sessions takes the nets with wires inside
+# the rerouted nets' guides. In r13 the corner-spacing marker stood between
+# the rerouted partition_clock_trunk and an M4 stub of net2686 that lay 6 nm
+# outside the trunk's M4 guide, so the stub was held and the router did not
+# judge the pair. Here the guides are widened by 0.5 um on each side, more
+# than any spacing rule of the routing layers.
+proc near_neighbours {block rerouted halo} {
+  set tile 2000
+  set areas {}
+  foreach name [dict keys $rerouted] {
+    foreach guide [[$block findNet $name] getGuides] {
+      set layer [[$guide getLayer] getName]
+      set box [$guide getBox]
+      set area [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+      lassign $area x1 y1 x2 y2
+      for {set x [expr {$x1 / $tile}]} {$x <= $x2 / $tile} {incr x} {
+        for {set y [expr {$y1 / $tile}]} {$y <= $y2 / $tile} {incr y} {
+          dict lappend areas "$layer $x $y" $area
+        }
+      }
+    }
+  }
+  return [nets_with_shapes $block $rerouted [list in_tile_areas $areas $tile]]
+}
+set near [near_neighbours $block $rerouted [expr {round(0.5 * $dbu)}]]
+set rerouted [free_nets $block $near $rerouted]
+set neighbours [llength $near]
 set held [hold_wires $block $rerouted]
 puts "balance: round $round: [dict size $rerouted] nets routed with $neighbours neighbours, [dict size $held] nets hold their wires"
 detailed_route -output_drc $result.drc.rpt -droute_end_iter 6 -verbose 1
