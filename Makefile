@@ -387,8 +387,11 @@ idle-power: $(final_views)
 	env LANE_DIR=$(BUILD)/lane HUB_DIR=$(BUILD)/hub TOP_DIR=$(BUILD)/top WORK=$(CHECKS)/idle_power \
 	  bash scripts/idle_power.sh
 
+# The report is kept in $(CHECKS) for the hand-off figures.
 vt-share: $(addprefix $(BUILD)/,$(addsuffix /final.odb,$(LEVELS)))
-	python3 scripts/vt_share.py $(addprefix $(BUILD)/,$(addsuffix /final.v,$(LEVELS)))
+	@mkdir -p $(CHECKS)
+	python3 scripts/vt_share.py $(addprefix $(BUILD)/,$(addsuffix /final.v,$(LEVELS))) > $(CHECKS)/vt_share.log; \
+	  status=$$?; cat $(CHECKS)/vt_share.log; exit $$status
 
 selftest: $(BUILD)/lane/place.odb
 	env LEVEL=lane DB=$< CHECKS_DIR=$(CHECKS) bash scripts/check_floorplan_selftest.sh

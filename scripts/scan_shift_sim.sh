@@ -54,4 +54,6 @@ else
   echo "COMPILE $(grep -c error "$work/compile.log") errors, first: $(grep -m1 error "$work/compile.log")" > "$work/sim.log"
 fi
 
-python3 "$root/scripts/scan_shift_bench.py" judge --top "$top" --out "$work" --log "$work/sim.log"
+# verdict, kept for the hand-off figures
+python3 "$root/scripts/scan_shift_bench.py" judge --top "$top" --out "$work" --log "$work/sim.log" | tee "$work/judge.log"
+exit "${PIPESTATUS[0]}"
