@@ -21,7 +21,7 @@ views: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/v
 	done
 	@echo "views: $(words $(handoff_files) $(handoff_sdc)) hand-off files present"
 
-.PHONY: pin-tables pin-tables-selftest view-compare
+.PHONY: pin-tables pin-tables-selftest handoff-figures view-compare
 
 pin-tables: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
 	python3 scripts/pin_tables.py doc/pin_orders.rst $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)
@@ -39,6 +39,12 @@ pin-tables-selftest:
 	    || { echo "FAIL $$name: no '$${entry#*:}' in $(CHECKS)/pin_tables_selftest/$$name.log"; exit 1; }; \
 	  echo "PASS $$name: $$(cat $(CHECKS)/pin_tables_selftest/$$name.log)"; \
 	done
+
+# The figures are read from the files of make signoff, which this target does
+# not run, so a missing file stops it and make rebuilds nothing.
+handoff-figures:
+	@test -n "$(RUN)" || { echo "handoff-figures: name the run, for example make handoff-figures RUN=r15"; exit 1; }
+	python3 scripts/handoff_figures.py --build $(BUILD) --run $(RUN) --out doc/handoff_figures.rst
 
 view-compare: $(final_views)
 	env LANE_DIR=$(BUILD)/lane HUB_DIR=$(BUILD)/hub TOP_DIR=$(BUILD)/top WORK=$(CHECKS)/view_compare \

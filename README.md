@@ -73,6 +73,7 @@ The test command is `make test`. It runs the reference model's tests, the sign-o
 | `make signoff` | every level to GDS and views, `signoff run` on each, and the own checks; it names every dropped repair and fails if an own check fails |
 | `make views` | the hand-off views of every level, with the constraints of each mode |
 | `make pin-tables` | the pin tables of every level from its final DEF, into `doc/pin_orders.rst` |
+| `make handoff-figures RUN=NAME` | the hand-off figures of run NAME from the files of `make signoff` in `build/`, into `doc/handoff_figures.rst` |
 | `make pictures` | the layout pictures of the documents, from the final databases |
 | `make view-compare` | the worst slack of each interface between the levels, on the partitions' timing views and flat |
 | `make reset-xsim` | four-state reset simulation of the top |
@@ -89,6 +90,6 @@ No constraint file sets a transition limit on clock paths alone. The top's desig
 
 ## Documents
 
-The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, the review of the plan in `doc/design_review.rst`, and the port budgets, pin orders and hand-off views in `doc/integration.rst`.
+The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, the review of the plan in `doc/design_review.rst`, and the port budgets, pin orders, hand-off views and hand-off figures in `doc/integration.rst`.
 
 Layout pictures of each level are in `doc/images/`, drawn by `make pictures` from the final databases without fillers and the power mesh: the lane, the hub and the top after routing (`lane_final.png`, `hub_final.png`, `top_final.png` and the small `top_small.png`, r12), the top after placement (`top_place.png`, r06) and the top's trial route (`top_route_trial.png`, r09).
