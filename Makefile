@@ -404,6 +404,7 @@ selftest: $(BUILD)/lane/place.odb
 	env LANE_DIR=$(BUILD)/lane HUB_DIR=$(BUILD)/hub TOP_DIR=$(BUILD)/top WORK=$(CHECKS)/idle_selftest \
 	  bash scripts/idle_power_selftest.sh
 	$(MAKE) pin-tables-selftest
+	$(MAKE) handoff-figures-selftest
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

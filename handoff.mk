@@ -21,7 +21,7 @@ views: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/v
 	done
 	@echo "views: $(words $(handoff_files) $(handoff_sdc)) hand-off files present"
 
-.PHONY: pin-tables pin-tables-selftest handoff-figures view-compare
+.PHONY: pin-tables pin-tables-selftest handoff-figures handoff-figures-selftest view-compare
 
 pin-tables: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
 	python3 scripts/pin_tables.py doc/pin_orders.rst $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)
@@ -45,6 +45,10 @@ pin-tables-selftest:
 handoff-figures:
 	@test -n "$(RUN)" || { echo "handoff-figures: name the run, for example make handoff-figures RUN=r15"; exit 1; }
 	python3 scripts/handoff_figures.py --build $(BUILD) --run $(RUN) --out doc/handoff_figures.rst
+
+# bad copies of the build's files, each refused
+handoff-figures-selftest:
+	env BUILD=$(BUILD) WORK=$(CHECKS)/handoff_figures_selftest bash scripts/handoff_figures_selftest.sh
 
 view-compare: $(final_views)
 	env LANE_DIR=$(BUILD)/lane HUB_DIR=$(BUILD)/hub TOP_DIR=$(BUILD)/top WORK=$(CHECKS)/view_compare \
