@@ -41,6 +41,8 @@ Each level is built in ``build/LEVEL/``, where ``LEVEL`` is ``lane``, ``hub`` or
      - the files above for every level
    * - ``make pin-tables``
      - the pin tables of each level, written from its ``final.def`` into ``doc/pin_orders.rst`` (``make pin-tables-selftest`` gives it bad DEFs, which it must refuse)
+   * - ``make handoff-figures RUN=NAME``
+     - the figures of section Hand-off figures for run ``NAME``, written into ``doc/handoff_figures.rst`` from the files that ``make signoff`` leaves in ``build/`` (``make handoff-figures-selftest`` leaves out each file in turn, which it must refuse)
    * - ``make view-compare``
      - the worst slack of each interface between the levels, timed on the partitions' views and flat, in ``build/checks/view_compare/compare.txt``
 
@@ -142,425 +144,7 @@ The views read up to 70.5 ps more setup slack and 61.1 ps more hold slack than f
 Hand-off figures
 ----------------
 
-The figures below come from run r13 on the final netlists and extracted parasitics of every level. Each names the target that produced it.
-
-Flat timing
-~~~~~~~~~~~
-
-``make flat-timing`` times the whole block in OpenSTA with the final netlist and the SS or FF parasitics of every level, in both modes. The partition boundaries are signed off here, because the partitions' timing views leave out what the previous section lists.
-
-.. list-table:: Flat timing, run r13 (ps)
-   :header-rows: 1
-
-   * - mode
-     - corner
-     - setup WNS
-     - hold WNS
-     - worst path
-   * - func
-     - SS
-     - -9.6
-     - 26.6
-     - setup, ``reg_wdata[30]_reg/QN`` to ``u_lane2/u_regs.request_data[30]_reg/D``
-   * - func
-     - FF
-     - 190.9
-     - 7.7
-     - hold, ``scan_in[85]`` to ``u_hub/u_event_log.queue[3][47]_reg/SI``
-   * - shift
-     - SS
-     - 342.9
-     - 26.5
-     - hold, ``scan_in[85]`` to ``u_hub/u_event_log.queue[3][47]_reg/SI``
-   * - shift
-     - FF
-     - 364.9
-     - 7.7
-     - hold, ``scan_in[85]`` to ``u_hub/u_event_log.queue[3][47]_reg/SI``
-
-The worst slack of each interface, flat and on the views, is in the table of the previous section.
-
-Clock insertion and skew
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-Each level's ``final`` stage reports the mean clock arrival at its registers, their spread and the mean of its port registers, counted from the level's own clock pin (``build/LEVEL/final.log``). Flat timing counts the partitions' arrivals from their pins inside the top.
-
-.. list-table:: Clock arrival at the registers from the level's clock pin, run r13 (ps)
-   :header-rows: 1
-
-   * - level
-     - clock
-     - corner
-     - register mean
-     - skew
-     - port registers
-     - port register mean
-     - port registers off the mean
-   * - ``bert_lane``
-     - ``core_clk``
-     - SS
-     - 354.9
-     - 37.5
-     - 277
-     - 356.5
-     - 16.4
-   * - ``bert_lane``
-     - ``core_clk``
-     - FF
-     - 226.1
-     - 25.2
-     - 277
-     - 228.5
-     - 10.6
-   * - ``bert_hub``
-     - ``core_clk``
-     - SS
-     - 348.9
-     - 43.4
-     - 885
-     - 347.6
-     - 22.4
-   * - ``bert_hub``
-     - ``core_clk``
-     - FF
-     - 230.6
-     - 36.3
-     - 885
-     - 231.3
-     - 19.2
-   * - ``bert_top``
-     - ``axi_clk``
-     - SS
-     - 515.5
-     - 10.8
-     - 89
-     - 515.6
-     - 7.2
-   * - ``bert_top``
-     - ``axi_clk``
-     - FF
-     - 322.9
-     - 9.8
-     - 89
-     - 322.9
-     - 7.8
-   * - ``bert_top``
-     - ``core_clk``
-     - SS
-     - 509.0
-     - 80.4
-     - 98
-     - 509.6
-     - 66.6
-   * - ``bert_top``
-     - ``core_clk``
-     - FF
-     - 333.4
-     - 67.1
-     - 98
-     - 332.3
-     - 54.7
-
-.. list-table:: ``core_clk`` in flat timing at SS, run r13 (ps)
-   :header-rows: 1
-
-   * - instance
-     - clock pin
-     - port register mean
-     - insertion
-   * - ``u_lane0``
-     - 175.3
-     - 522.4
-     - 347.1
-   * - ``u_lane1``
-     - 175.6
-     - 521.0
-     - 345.3
-   * - ``u_lane2``
-     - 187.1
-     - 533.1
-     - 346.0
-   * - ``u_lane3``
-     - 185.3
-     - 529.3
-     - 344.0
-   * - ``u_hub``
-     - 180.4
-     - 526.3
-     - 345.8
-   * - ``top``
-     - 
-     - 504.9
-     - 324.2
-
-At SS the partition clock pins lie within 11.8 ps of each other, and the top's row counts from their mean.
-
-.. list-table:: ``core_clk`` in flat timing at FF, run r13 (ps)
-   :header-rows: 1
-
-   * - instance
-     - clock pin
-     - port register mean
-     - insertion
-   * - ``u_lane0``
-     - 117.2
-     - 341.9
-     - 224.7
-   * - ``u_lane1``
-     - 104.9
-     - 328.6
-     - 223.7
-   * - ``u_lane2``
-     - 124.5
-     - 348.4
-     - 223.8
-   * - ``u_lane3``
-     - 115.6
-     - 338.7
-     - 223.0
-   * - ``u_hub``
-     - 119.3
-     - 349.9
-     - 230.6
-   * - ``top``
-     - 
-     - 331.4
-     - 215.1
-
-At FF the partition clock pins lie within 19.6 ps of each other, and the top's row counts from their mean.
-
-Latency
-~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - path
-     - cycles
-     - source
-   * - bank read, request registered in the hub to data in the hub input register, every bank
-     - 4
-     - formal proof, ``make bank-latency``
-   * - lane error to ``trig_out``
-     - 4
-     - testbench run ``trigger_latency``, on RTL and on the synthesized netlists in the sign-off's bench check
-
-Power
-~~~~~
-
-``make idle-power`` simulates the final netlists with the SRAM models through an idle window (lanes idle, capture disarmed, registers polled over AXI4-Lite) and a window of the sustained workload, and times the activity of each with the typical libraries and the extracted parasitics. The requirement counts standard-cell power, so the SRAMs are listed apart.
-
-.. list-table:: Power by level and part, run r13 (mW)
-   :header-rows: 1
-
-   * - level
-     - part
-     - idle
-     - full load
-   * - hub
-     - clock buffers, gated
-     - 0.105
-     - 3.016
-   * - hub
-     - clock buffers, ungated
-     - 1.175
-     - 1.175
-   * - hub
-     - clock gates, gated
-     - 0.006
-     - 0.221
-   * - hub
-     - clock gates, ungated
-     - 0.025
-     - 0.076
-   * - hub
-     - hold buffers
-     - 0.002
-     - 0.079
-   * - hub
-     - logic
-     - 0.032
-     - 3.116
-   * - hub
-     - registers, gated
-     - 0.016
-     - 1.804
-   * - hub
-     - registers, ungated
-     - 0.018
-     - 0.019
-   * - hub
-     - sram
-     - 0.129
-     - 0.309
-   * - lanes
-     - clock buffers, gated
-     - 0.257
-     - 7.513
-   * - lanes
-     - clock buffers, ungated
-     - 1.739
-     - 1.739
-   * - lanes
-     - clock gates, gated
-     - 0.010
-     - 0.224
-   * - lanes
-     - clock gates, ungated
-     - 0.016
-     - 0.066
-   * - lanes
-     - hold buffers
-     - 0.004
-     - 0.081
-   * - lanes
-     - logic
-     - 0.163
-     - 5.635
-   * - lanes
-     - registers, gated
-     - 0.042
-     - 3.341
-   * - lanes
-     - registers, ungated
-     - 0.029
-     - 0.029
-   * - lanes
-     - sram
-     - 2.062
-     - 50.531
-   * - top
-     - clock buffers, gated
-     - 0.296
-     - 0.908
-   * - top
-     - clock buffers, ungated
-     - 1.007
-     - 1.007
-   * - top
-     - clock gates, ungated
-     - 0.060
-     - 0.085
-   * - top
-     - hold buffers
-     - 0.006
-     - 0.096
-   * - top
-     - logic
-     - 0.175
-     - 0.873
-   * - top
-     - registers, gated
-     - 0.141
-     - 0.750
-   * - top
-     - registers, ungated
-     - 0.046
-     - 0.046
-   * - all
-     - standard cells
-     - 5.369
-     - 31.898
-   * - all
-     - SRAMs
-     - 2.191
-     - 50.840
-
-Idle draws 16.8% of the full-load standard-cell power, against 15%.
-
-Static IR drop
-~~~~~~~~~~~~~~
-
-The sign-off's ``ir`` check of each level, at its full-load power with 3 mW for each SRAM:
-
-.. list-table:: Static IR drop, run r13
-   :header-rows: 1
-
-   * - level
-     - drop
-     - share of the 3%
-   * - ``bert_lane``
-     - 0.30% (2.1 mV)
-     - 1%
-   * - ``bert_hub``
-     - 0.53% (3.7 mV)
-     - 1%
-   * - ``bert_top``
-     - 1.90% (13.3 mV)
-     - 2%
-
-Cell mix
-~~~~~~~~
-
-``make vt-share`` counts the standard cells of each final netlist by threshold voltage, taps and fill left out.
-
-.. list-table:: Standard cells by threshold voltage, run r13
-   :header-rows: 1
-
-   * - level
-     - cells
-     - LVT
-     - RVT
-     - SLVT, at most 35%
-   * - ``bert_lane``
-     - 19,721
-     - 19.4%
-     - 63.1%
-     - 17.6%
-   * - ``bert_hub``
-     - 23,122
-     - 31.4%
-     - 53.7%
-     - 14.9%
-   * - ``bert_top``
-     - 10,671
-     - 29.6%
-     - 57.1%
-     - 13.3%
-
-Scan chains
-~~~~~~~~~~~
-
-Every chain is flushed by ``make scan-shift-LEVEL`` on the final netlist of its level, the top's with the partitions' chains brought to its ports. A chain passes when the shifted pattern leaves it after exactly as many cycles as it has flops, inverted where the chain holds an odd number of inversions, since ``SDFHx1`` has only an inverted output.
-
-.. list-table:: Scan chains, run r13
-   :header-rows: 1
-
-   * - level
-     - chains
-     - longest
-     - ports of the level
-     - ports of the top
-   * - ``bert_lane``
-     - 16
-     - 172 flops, PASS in ``make scan-shift-lane``
-     - ``scan_in[15:0]``, ``scan_out[15:0]``
-     - chains 0 to 15 for lane 0, 16 to 31 for lane 1, 32 to 47 for lane 2, 48 to 63 for lane 3
-   * - ``bert_hub``
-     - 24
-     - 219 flops, PASS in ``make scan-shift-hub``
-     - ``scan_in[23:0]``, ``scan_out[23:0]``
-     - chains 64 to 87
-   * - ``bert_top``
-     - 12 of its own
-     - 219 flops, PASS in ``make scan-shift-top``
-     - ``scan_in[99:0]``, ``scan_out[99:0]``
-     - chains 88 to 99
-
-Resets
-~~~~~~
-
-Each reset's minimum length is derived in the interface chapter, section Clocks and resets. ``make reset-xsim`` holds them at 24 ``core_clk`` and 16 ``axi_clk`` cycles in a four-state simulation of the final netlists and finds no control output unknown after the release.
-
-.. list-table::
-   :header-rows: 1
-
-   * - reset
-     - minimum low time
-   * - ``core_rst_n``
-     - 24 ``core_clk`` cycles
-   * - ``axi_rst_n``
-     - 16 ``axi_clk`` cycles
+.. include:: handoff_figures.rst
 
 Constraints
 -----------
