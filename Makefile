@@ -160,12 +160,12 @@ $(foreach name,$(LEVELS),$(eval $(call level_rules,$(name))))
 
 back_scripts := $(setup_scripts) flow/corners.tcl flow/reports.tcl flow/netlist_names.tcl
 
-# The database that the final stage takes: the ECO's, or for the partitions a
-# whole detailed route of it (flow/reroute.tcl), whose router judges the
-# rerouted nets against every other net again. Where the reroute follows, the
-# ECO keeps its repair with the markers that its held-wire route leaves (the
-# hub's marker sessions left 4 in r11 and dropped it); the top, whose ECO
-# found nothing to mend in r11, keeps the marker sessions.
+# The database that the final stage takes: a whole detailed route of the
+# ECO's (flow/reroute.tcl), whose router judges the rerouted nets against
+# every other net again. The ECO then keeps its repair with the global routes
+# of its changed nets. Held-wire routes left 4 markers on the hub in r11, and
+# on the top in r15, after the balance stage and an ECO of 31 hold cells, 12
+# that sign-off's routing check found and the router did not.
 # The ECO starts from the lane's routed database with its port registers'
 # delay chains trimmed on the extracted clock (flow/trim.tcl), and from the
 # top's with its partition clock pins balanced (flow/top_balance.tcl).
@@ -175,7 +175,7 @@ eco_input_top := balance
 
 final_input_lane := reroute
 final_input_hub := reroute
-final_input_top := eco
+final_input_top := reroute
 
 # Once the top's tree is built, its far clock leaves move to their registers,
 # M7 is blocked over the partitions' M6 pins, and its long nets get repeaters.
