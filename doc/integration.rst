@@ -65,7 +65,7 @@ The views leave out:
 * slew and capacitance limits on the partitions' pins, which the top's SDC covers with its own 320 ps transition limit.
 * SRAM timing beyond a typical view. The SRAM masters have a typical Liberty view only, derated by 10% at every corner, so every figure on a path through an SRAM, inside the views too, is an estimate.
 
-.. list-table:: Worst slack of each interface in run r13, flat and on the views (ps)
+.. list-table:: Worst slack of each interface in run r15, flat and on the views (ps)
    :header-rows: 1
 
    * - interface
@@ -74,72 +74,72 @@ The views leave out:
      - setup FF
      - hold FF
    * - PHY ports to lanes
-     - 34.7 / 105.2
-     - 80.7 / 95.3
-     - 200.4 / 248.8
-     - 24.3 / 32.9
+     - 73.3 / 112.0
+     - 89.4 / 124.4
+     - 220.0 / 245.5
+     - 30.2 / 54.9
    * - lane to hub
-     - 291.5 / 311.4
-     - 127.3 / 183.9
-     - 538.8 / 553.7
-     - 34.0 / 64.5
+     - 271.5 / 304.1
+     - 132.2 / 186.8
+     - 531.8 / 547.5
+     - 39.3 / 68.7
    * - hub to lane
-     - 268.2 / 281.0
-     - 144.7 / 205.8
-     - 545.9 / 555.8
-     - 59.6 / 92.6
+     - 275.7 / 286.7
+     - 147.7 / 208.6
+     - 550.4 / 559.5
+     - 58.9 / 92.0
    * - reset, top to partitions
-     - 46.2 / 81.4
-     - 367.9 / 387.1
-     - 376.3 / 404.7
-     - 181.3 / 190.0
+     - 44.6 / 80.2
+     - 362.2 / 378.1
+     - 369.0 / 397.4
+     - 185.7 / 192.4
    * - register bus, top to lane
-     - -9.6 / 21.1
-     - 164.1 / 165.4
-     - 323.3 / 344.5
-     - 84.8 / 90.6
+     - 2.5 / 46.9
+     - 176.1 / 177.2
+     - 311.9 / 342.0
+     - 92.3 / 98.5
    * - register bus, lane to top
-     - 175.2 / 180.0
-     - 89.3 / 109.3
-     - 412.5 / 414.6
-     - 32.7 / 42.7
+     - 196.4 / 200.5
+     - 82.4 / 104.9
+     - 418.0 / 420.0
+     - 28.5 / 39.8
    * - register bus, top to hub
-     - 228.9 / 253.5
-     - 206.6 / 228.3
-     - 495.8 / 513.3
-     - 99.0 / 112.5
+     - 216.4 / 243.6
+     - 231.5 / 247.2
+     - 489.8 / 506.2
+     - 119.9 / 130.6
    * - register bus, hub to top
-     - 447.4 / 450.7
-     - 107.1 / 123.6
-     - 614.4 / 617.0
-     - 45.3 / 54.3
+     - 471.6 / 474.3
+     - 92.7 / 109.4
+     - 630.1 / 632.4
+     - 41.0 / 49.9
    * - lane trigger to top
-     - 89.6 / 95.0
-     - 237.8 / 257.4
-     - 368.2 / 371.4
-     - 118.1 / 127.8
+     - 112.0 / 116.7
+     - 243.1 / 262.6
+     - 386.2 / 389.2
+     - 115.7 / 125.0
    * - timebase, trigger and ready, top to hub
-     - 306.1 / 339.5
-     - 191.9 / 211.7
-     - 552.6 / 579.1
-     - 80.3 / 90.6
+     - 268.4 / 303.9
+     - 210.9 / 228.8
+     - 527.6 / 557.1
+     - 92.7 / 103.1
    * - readout, hub to top
-     - 374.3 / 377.9
-     - 81.6 / 102.5
-     - 575.8 / 578.5
-     - 46.1 / 57.3
+     - 387.9 / 390.9
+     - 73.2 / 94.0
+     - 591.7 / 594.0
+     - 37.8 / 49.0
    * - scan in, top to partitions
-     - 198.1 / 241.1
-     - 26.6 / 44.1
-     - 423.4 / 451.9
-     - 11.4 / 26.4
+     - 224.6 / 246.8
+     - 47.2 / 80.7
+     - 432.7 / 446.2
+     - 29.9 / 53.8
    * - scan out, partitions to top
-     - 294.1 / 278.4
-     - 144.3 / 175.1
-     - 481.8 / 474.7
-     - 81.3 / 99.3
+     - 274.8 / 280.8
+     - 140.2 / 151.1
+     - 479.2 / 487.2
+     - 77.0 / 80.7
 
-The views read up to 70.5 ps more setup slack and 61.1 ps more hold slack than flat timing. They meet the register-bus setup to lane 2 at SS by 21.1 ps, where flat timing misses it by 9.6 ps, so ``make view-compare`` fails on run r13 as it did on r11 and r12. The partition boundaries are judged by flat timing, and the views serve for the top's own paths.
+The views read up to 44.4 ps more setup slack and 60.9 ps more hold slack than flat timing, the most on the register bus to lane 2 at SS (+2.5 ps flat, +46.9 ps on the views). Flat timing misses no check in run r15, so ``make view-compare`` passes. The top's tree step repairs setup into the partitions with 30 ps more uncertainty for this reason. The partition boundaries are judged by flat timing, and the views serve for the top's own paths.
 
 Hand-off figures
 ----------------

@@ -479,3 +479,47 @@ One row per run that reached a stage worth recording. WNS and TNS are setup figu
      - 0
      -
      -
+   * - r15_partitions_signed_off
+     - fbe20ef
+     - lane
+     - ECO, whole reroute, final (SLVT swap), SIGNOFF PASS
+     - +1.8
+     - 0
+     - +2.2
+     - 0
+     - 0
+     -
+     - 2,732
+   * - r15_partitions_signed_off
+     - fbe20ef
+     - hub
+     - ECO, whole reroute, final (SLVT swap), SIGNOFF PASS
+     - +6.0
+     - 0
+     - +9.1
+     - 0
+     - 0
+     -
+     - 3,863
+   * - r15_partitions_signed_off
+     - 2d05044
+     - top
+     - tree to final, held-wire ECO route; sign-off found 12 routing markers
+     - +30.9
+     - 0
+     - +15.5
+     - 0
+     - 0
+     -
+     -
+   * - r15_partitions_signed_off
+     - 378023c
+     - top
+     - ECO, whole reroute, final, SIGNOFF OPEN (1 slew pin)
+     - +26.4
+     - 0
+     - +16.6
+     - 0
+     - 0
+     -
+     - 1,728

@@ -2,33 +2,33 @@
 
 Tatting-BERT is the four-lane DisplayPort 8b/10b compliance and bit-error-rate analyzer of a protocol analyzer ASIC, built in ASAP7 at 1.125 GHz. Each lane takes one 10-bit symbol per cycle from the PHY elastic buffer, finds symbol alignment blind, decodes 8b/10b with running disparity, runs PRBS7/9/15/23/31, DP-scrambler, D10.2 and 80-bit custom checkers until one locks, and counts errors in 48-bit counters with a burst-length histogram. The hub deskews the lanes, stripes a 64-bit four-lane capture word per cycle across a ring of sixteen SRAMs and timestamps error bursts into an event log. The top holds the AXI4-Lite register port, the AXI4-Stream readout, the timebase and the trigger pins. The design has three levels: the lane partition (placed four times), the hub partition and the top.
 
-![top level after routing, run r13](doc/images/top_small.png)
+![top level after routing, run r15](doc/images/top_small.png)
 
-The design is not signed off. The figures below name the run of the run table (`runs/runs.rst`) that made them. Run r13, the closing run of release 1.0, rebuilt every level from a clean clone and repeated the databases of r12 byte for byte.
+The lane and the hub are signed off (SIGNOFF PASS in run r15). The top is SIGNOFF OPEN on one item, a pin over the slew limit, so the design as a whole is not signed off. The figures below name the run of the run table (`runs/runs.rst`) that made them. Run r15 was built from the databases of r13, a clean-clone run, by rerunning the stages whose inputs had changed (`runs/r15_partitions_signed_off.rst`).
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, lane | 1.125 GHz, SS 0.63 V 100 C, hold at FF | sign-off on the final database: setup +1.4 ps at SS, hold -5.8 ps at FF on one endpoint (`phy_valid`), 0 routing markers | r13 |
-| core clock, hub | as above | sign-off on the final database: setup +5.4 ps at SS, hold -1.4 ps at FF on 4 endpoints, 0 routing markers, no pin over the slew limit | r13 |
-| core clock, top | as above | sign-off on the final database: setup and hold met at every corner; 1 routing marker (corner spacing on M4) | r13 |
-| setup and hold with extracted parasitics, flat | met at SS and FF, both modes | -9.6 ps setup at SS (register bus to lane 2); hold met at FF in both modes, on the final netlists of every level | `make flat-timing`, r13 |
-| clock insertion at port registers | one common target, 350 ps | in flat timing the lanes reach their port registers 344.0 to 347.1 ps and the hub 345.8 ps after their pins; the pins spread over 11.8 ps, and the top's port registers sit 324.2 ps after them | `make flat-timing`, r13 |
-| port registers from their mean | 44 ps (5% of the period) | 16.4 ps lane, 22.4 ps hub on the final routes; the top's clocks check passes it | r13 |
+| core clock, lane | 1.125 GHz, SS 0.63 V 100 C, hold at FF | SIGNOFF PASS: setup +1.4 ps at SS, hold +3.5 ps at FF, 0 routing markers | r15 |
+| core clock, hub | as above | SIGNOFF PASS: setup +6.4 ps at SS, hold +0.2 ps at FF, 0 routing markers | r15 |
+| core clock, top | as above | SIGNOFF OPEN: setup +14.0 ps at SS, hold +16.6 ps at FF, 0 routing markers, every clock pin under 60 ps at TT; 1 pin over the 320 ps slew limit at SS (347.1 ps, lane 2's `scan_out[6]`) | r15 |
+| setup and hold with extracted parasitics, flat | met at SS and FF, both modes | met: setup +2.5 ps at SS (register bus to lane 2), hold +8.1 ps at FF, on the final netlists of every level | `make flat-timing`, r15 |
+| clock insertion at port registers | one common target, 350 ps | in flat timing the lanes reach their port registers 343.5 to 344.8 ps and the hub 345.1 ps after their pins, and the top's port registers sit 346.1 ps after the pins' mean; the pins spread over 7.9 ps against 5 | `make flat-timing`, r15 |
+| port registers from their mean | 44 ps (5% of the period) | 15.8 ps lane, 22.7 ps hub on the final routes; the top's clocks check passes it | r15 |
 | readout throughput | 4,000 symbols per 1,000 cycles | 4,000 | bench `test=workload` |
 | lane error to `trig_out` | at most 7 cycles | 4 | bench `test=trigger_latency` |
 | bank read latency | at most 8 cycles, identical for every bank | 4, proved for every bank | `make bank-latency` |
 | cells | lane 19,000, hub 19,000, top 9,000 | 16,492, 15,315, 5,077 after synthesis | r11 |
-| SLVT share | at most 35% | 17.6% lane, 14.9% hub, 13.3% top on the final netlists | `make vt-share`, r13 |
+| SLVT share | at most 35% | 17.7% lane, 14.9% hub, 13.7% top on the final netlists | `make vt-share`, r15 |
 | starting utilization | lane 54%, hub 52% | 58.8% lane and 64.7% hub after routing | r13 |
 | outline | about 1.3:1 | 288.4 x 215.2 um, 1.34:1 | `make check-floorplan-top`, r11 |
 | channels between partitions | at most 12 um | 6.0 um, margins 10.0 um | `make check-floorplan-top` |
 | scan chains | at most 250 flops | 172 lane, 219 hub, 161 top; every chain of every level flushes on its final netlist (16, 24 and 100 chains, the top's with the partitions' chains brought to its ports) | r02, r11, `make scan-shift-LEVEL` |
-| static IR drop | 1% in each partition, 2% at the top | 0.30% lane, 0.53% hub in sign-off; the top's ir check passes on the bump sites over its M9 straps | r13 |
-| idle standard-cell power | at most 15% of full load | 16.8% (5.37 of 31.90 mW) on the final netlists with extracted parasitics | `make idle-power`, r13 |
+| static IR drop | 1% in each partition, 2% at the top | 0.31% lane, 0.53% hub, 1.90% top in sign-off, the top on the bump sites over its M9 straps | r15 |
+| idle standard-cell power | at most 15% of full load | 16.9% (5.42 of 32.03 mW) on the final netlists with extracted parasitics | `make idle-power`, r15 |
 | bench coverage | 90% of lines and branches | 100% of lines at every level; 99.0% of branches at the lane (311 of 314), 100% at the hub, 99.0% at the top in r11 | sign-off, r13 (top r11) |
-| mutants caught | 85%, and 70% in control logic | 93.3% and 90% at the top, 93.3% and 95% at the lane, 96.7% and 95% at the hub; a bench of the hub's register port, added after the release, catches hub mutant 95 (`runs/mutant_tests.rst`); the other eight survivors cannot be caught through the ports, for the reasons given there | sign-off, r13 |
+| mutants caught | 85%, and 70% in control logic | 93.3% and 85% at the top (mutant 93 undecided under load, proved equivalent in r12 and r13's release run), 93.3% and 95% at the lane, 96.7% and 95% at the hub by its own bench (100% with the bench of its register port, `runs/mutant_tests.rst`); the other eight survivors cannot be caught through the ports, for the reasons given there | sign-off, r15 |
 
 ## Release 1.0
 
@@ -48,7 +48,17 @@ Release 1.0 is commit ebe5ba6 (tag `v1.0`), built by run r13: one `make signoff`
 
 SRAM timing rests on the typical-only Liberty view of the SRAM macros, derated by 10% at every corner, so every figure on an SRAM path is an estimate.
 
-After the release, main carries changes that were tried on the release's databases but have not been through a full run (`runs/r14_eco_trials.rst`): a BUFx2 SLVT delay cell in the ECO, with which the lane's sign-off timing passed (setup +2.8 ps, hold +3.0 ps, with the 15 ps margin of the release); a 25 ps hold margin on the partitions' input paths, with which the hub's hold passed (+0.2 ps) while its reroute left a new setup miss of -4.1 ps; and a buffer beside a partition pin whose wire is over the slew limit, with which the top's electrical check passed. A bench of the hub's register port (`runs/mutant_tests.rst`) catches one more mutant.
+## After release 1.0
+
+Run r15 (`runs/r15_partitions_signed_off.rst`) took main's changes through the flow from r13's databases. The lane and the hub are SIGNOFF PASS. The lane's ECO takes a BUFx2 SLVT delay cell on the PHY paths (hold +3.5 ps), and the hub keeps 25 ps of hold on its input paths, with a swap to SLVT cells on paths that the whole reroute left under 5 ps of setup (hold +0.2 ps, setup +6.4 ps). At the top, far clock leaves are split, the top's registers stand 370 ps after the partition pins on placement estimates, setup into the partitions is repaired with the 30 ps of derate that their views leave out, the balance runs five rounds, and a whole reroute follows the ECO. The top passes routing, drc, clocks, slack and levels, and flat timing meets setup and hold in both modes. Still open:
+
+| item | figure in r15 | cause |
+|---|---|---|
+| top slew | 1 pin over 320 ps at SS (347.1 ps at the first repeater of lane 2's `scan_out[6]`) | the ECO buffers a partition pin's wire only where its own timer reads it over the limit, and it read this one under |
+| flat timing | partition clock pins spread over 7.9 ps against 5 | each balance round reroutes the partition trunk, which moves every pin again |
+| idle power | 16.9% of full load against 15% | the ungated tree buffers, mostly delay-chain BUFx16f cells, draw 3.97 of the 5.42 mW |
+
+The partitions' timing views still read up to 44.4 ps more setup slack and 60.9 ps more hold slack than flat timing (`make view-compare`, which passes now that flat timing misses nothing), since they leave out the partitions' derate, early output delays and pin slew. Run r15 is not a clean-checkout run: its stages were rerun in a copy of r13's build folder, at three commits, as its record lists.
 
 ## RTL freeze
 
