@@ -18,13 +18,16 @@ Run r15 took the changes of the r14 trials through the flow and added a setup re
    * - 378023c
      - ``top-final top-views``
      - top ECO, whole reroute (new for the top), final, GDS and views
+   * - cae7ae1
+     - ``signoff run signoff/bert_top.toml``, then ``make -k`` of the own checks and ``make view-compare``
+     - none; sign-off of the top and every own check on the final databases
 
-The commits between them change only the top's scripts, the Makefile's top rules, signoff/pending and the own checks' logs, so the partitions' stage hashes stayed the same and their databases were not rebuilt. The first ``make signoff`` at 6d8d148 stopped when the hub's sign-off failed on its stale pending row, and was started again at 2d05044 with the row removed. The top's sign-off of 2d05044 failed (drc), so ``make`` did not reach the own checks, and they were run by hand with ``make -k``.
+The commits between them change only the top's scripts, the Makefile's top rules, signoff/pending and the own checks' logs, so the partitions' stage hashes stayed the same and their databases were not rebuilt. The first ``make signoff`` at 6d8d148 stopped when the hub's sign-off failed on its stale pending row, and was started again at 2d05044 with the row removed. The top's sign-off of 2d05044 failed (drc), so ``make`` did not reach the own checks. The lane's and the hub's sign-off runs of 2d05044 stand, since nothing of theirs changed after it.
 
 Lane
 ----
 
-The ECO takes a ``BUFx2`` SLVT delay cell where an endpoint has 20 to 90 ps of setup slack (r14 trial) and keeps 25 ps of hold on paths from input ports. After the whole reroute the final stage found the PHY paths 1.8 ps under its 5 ps setup margin and gave two input buffers the SLVT flavour, which needs no new wire. The PHY paths keep 1.4 ps of setup at SS.
+The ECO takes a ``BUFx2`` SLVT delay cell where an endpoint has 20 to 90 ps of setup slack (r14 trial) and keeps 25 ps of hold on paths from input ports. After the whole reroute the final stage found the PHY paths at +1.8 ps, under its 5 ps setup margin, and gave two input buffers the SLVT flavour, which needs no new wire. The PHY paths keep 1.4 ps of setup at SS.
 
 .. list-table:: Lane, sign-off on the final database (ps)
    :header-rows: 1
@@ -40,7 +43,7 @@ The ECO takes a ``BUFx2`` SLVT delay cell where an endpoint has 20 to 90 ps of s
      - +3.5
    * - verdict
      - OPEN, 27 passed
-     - PASS, 29 passed
+     - PASS, 29 passed, and PASS with ``--release``
 
 Hub
 ---
@@ -65,7 +68,7 @@ The 25 ps input margin put 15 delay cells where r13 put 9 and cleared the four b
      - +0.2
    * - verdict
      - OPEN, 27 passed
-     - PASS, 29 passed
+     - PASS, 29 passed, and PASS with ``--release``
 
 The hub's hold passes by 0.2 ps. Sign-off reads these paths about 25 ps worse than the ECO's estimate, so the margin is used up.
 
@@ -179,4 +182,4 @@ Not run or not met
 - Idle power stays at 16.9% against 15%. The tree was not changed in this run, and the three attempts of earlier runs stand (``runs/r07_idle_power.rst``, ``runs/r10_gated_rtl_routed_eco.rst``, ``runs/r12_routed_clock_fixes.rst``).
 - The top's mutants check read 85% in control logic, with mutant 93 left undecided while the machine was loaded, as in r13's ``make signoff``. It was proved equivalent in r12 and in r13's release run.
 - The hub's hold passes by 0.2 ps and the lane's PHY paths keep 1.4 ps of setup, so neither has room for a later change at its ports.
-- No release run (``--release``) was made of r15, and ``runs/signoff.csv`` still holds r12's figures, which every ``record`` check of r15 found within its tolerance.
+- ``signoff run signoff/NAME.toml --release`` ran at cae7ae1 on the lane and the hub only, and both read SIGNOFF PASS with 29 checks passed; the top, open on one item, had no release run. ``runs/signoff.csv`` still holds r12's figures, which every ``record`` check of r15 found within its tolerance.

@@ -4,7 +4,7 @@ Tatting-BERT is the four-lane DisplayPort 8b/10b compliance and bit-error-rate a
 
 ![top level after routing, run r15](doc/images/top_small.png)
 
-The lane and the hub are signed off (SIGNOFF PASS in run r15). The top is SIGNOFF OPEN on one item, a pin over the slew limit, so the design as a whole is not signed off. The figures below name the run of the run table (`runs/runs.rst`) that made them. Run r15 was built from the databases of r13, a clean-clone run, by rerunning the stages whose inputs had changed (`runs/r15_partitions_signed_off.rst`).
+The lane and the hub are signed off (SIGNOFF PASS in run r15, also with `--release`). The top is SIGNOFF OPEN on one item, a pin over the slew limit, so the design as a whole is not signed off. The figures below name the run of the run table (`runs/runs.rst`) that made them. Run r15 was built from the databases of r13, a clean-clone run, by rerunning the stages whose inputs had changed (`runs/r15_partitions_signed_off.rst`).
 
 ## Targets and results
 
