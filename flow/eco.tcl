@@ -52,6 +52,50 @@ foreach check {slew capacitance} {
   }
 }
 
+# partition outputs near the slew limit
+# A partition's output drives its whole top-level wire from inside the
+# partition, and the top's reroute after the ECO moves those wires. In r15 the
+# ECO read 304.7 ps at the first repeater of u_lane2's scan_out[6], under the
+# 320 ps limit of the constraints, buffered only its neighbour scan_out[5]
+# (339.1 ps), and the rerouted top read 347.1 ps there. So an output whose
+# loads read more than 85% of the limit gets the same buffer beside its pin as
+# one over the limit. Only partitions count, not SRAMs.
+set pin_slew_margin [expr {0.85 * 320.0}]
+proc partition_outputs_near_limit {block limit} {
+  set found {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [string match fakeram* [$master getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      set net [get_nets -quiet -of_objects $driver]
+      if {$net eq ""} {
+        continue
+      }
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      set worst 0.0
+      foreach load $loads {
+        set worst [expr {max($worst, [get_property $load slew_max])}]
+      }
+      if {$worst > $limit} {
+        lappend found [list $inst $iterm $loads $worst]
+      }
+    }
+  }
+  return $found
+}
+if {$level eq "top"} {
+  set near_limit [partition_outputs_near_limit $block $pin_slew_margin]
+  if {[llength $near_limit]} {
+    lappend violations "[llength $near_limit] partition outputs over [format %.0f $pin_slew_margin] ps"
+  }
+}
+
 # pass-through
 # Nothing to mend leaves the routed database and its parasitics as they are.
 if {![llength $violations]} {
@@ -187,6 +231,14 @@ proc pin_outside {inst iterm gap} {
 
 set upsized {}
 set upsized_count 0
+proc buffer_beside_pin {inst iterm loads driver reason} {
+  lassign [pin_outside $inst $iterm 2.0] x y
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $loads -location [list $x $y] \
+    -buffer_name pin_buffer_$::upsized_count -net_name pin_buffered_$::upsized_count
+  puts [format "eco: BUFx12f at %.2f %.2f um for %s %s" $x $y $driver $reason]
+  lappend ::upsized $driver
+  incr ::upsized_count
+}
 foreach check {slew capacitance} {
   foreach pin_name [limit_violators $check] {
     set net [get_nets -quiet -of_objects [sta::find_pin $pin_name]]
@@ -212,12 +264,7 @@ foreach check {slew capacitance} {
           puts "eco: no buffer for [get_full_name $driver], over its $check limit"
           continue
         }
-        lassign [pin_outside $inst $iterm 2.0] x y
-        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $loads -location [list $x $y] \
-          -buffer_name pin_buffer_$upsized_count -net_name pin_buffered_$upsized_count
-        puts [format "eco: BUFx12f at %.2f %.2f um for %s at %s" $x $y [get_full_name $driver] $pin_name]
-        lappend upsized [get_full_name $driver]
-        incr upsized_count
+        buffer_beside_pin $inst $iterm $loads [get_full_name $driver] "at $pin_name"
         continue
       }
       set master [stronger_master [$inst getMaster]]
@@ -229,6 +276,16 @@ foreach check {slew capacitance} {
       $inst swapMaster $master
       lappend upsized $cell_name
     }
+  }
+}
+if {$level eq "top"} {
+  foreach item $near_limit {
+    lassign $item inst iterm loads worst
+    set driver [$inst getName]/[[$iterm getMTerm] getName]
+    if {[lsearch -exact $upsized $driver] >= 0} {
+      continue
+    }
+    buffer_beside_pin $inst $iterm $loads $driver [format "at %.1f ps, within the slew margin" $worst]
   }
 }
 if {[lsearch -glob $violations "setup at *"] >= 0} {
