@@ -66,16 +66,18 @@ proc in_tile_areas {areas tile layer x1 y1 x2 y2} {
   return 0
 }
 
-proc route_neighbours {block rerouted} {
+proc route_neighbours {block rerouted {halo 0}} {
   set tile 2000
   set areas {}
   foreach name [dict keys $rerouted] {
     foreach guide [[$block findNet $name] getGuides] {
       set layer [[$guide getLayer] getName]
       set box [$guide getBox]
-      set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      for {set x [expr {[$box xMin] / $tile}]} {$x <= [$box xMax] / $tile} {incr x} {
-        for {set y [expr {[$box yMin] / $tile}]} {$y <= [$box yMax] / $tile} {incr y} {
+      set area [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+      lassign $area x1 y1 x2 y2
+      for {set x [expr {$x1 / $tile}]} {$x <= $x2 / $tile} {incr x} {
+        for {set y [expr {$y1 / $tile}]} {$y <= $y2 / $tile} {incr y} {
           dict lappend areas "$layer $x $y" $area
         }
       }

@@ -3,8 +3,8 @@
 # routed pins spread over 30 ps at SS against the 5 ps window. Placement
 # estimates of new or moved nets on a routed database were off by 20 ps and
 # more in trials, while resizing a buffer on its extracted nets was within
-# 1 ps. So each round but the last puts delay stages in front of the early
-# pins' buffers by the measured shortfall, and the last, on the round before's
+# 1 ps. So each round but the last puts delay stages behind the early pins'
+# buffers by the measured shortfall, and the last, on the round before's
 # extraction, only resizes the buffers. Each round routes the changed nets
 # while every other net holds its wires, in a session of its own. In r13 three
 # rounds left the pins 12.0 ps apart: lane 1 stood 11.7 ps short after the
@@ -85,15 +85,22 @@ est::set_parasitics_src placement
 global_route -start_incremental
 
 # delay stages
-# A BUFx2 stage on a short net adds about 14 ps at SS.
+# The stages go between the leaf buffer and the partition pin, so that the
+# trunk into the leaves keeps its pins and wires: in r15, with the stages in
+# front of the leaves, each round rerouted the trunk and moved every pin
+# again, and five rounds left the pins 6.6 ps apart. There a BUFx2 stage added
+# about 14 ps at SS; in front of the partition pin it adds about 17 (a trial
+# on r15's routed top: 18.6 ps for one stage at the hub, 33.8 and 34.6 ps for
+# two at lanes 1 and 3, while the pins without a stage moved by 1.3 ps at
+# most). The next round's leaf is the last stage.
 if {$round < $last} {
   set latest [tcl::mathfunc::max {*}$arrivals]
   set total 0
   foreach {leaf pin} $leaves arrival $arrivals {
-    set stages [expr {int(round(($latest - $arrival) / 14.0))}]
+    set stages [expr {int(round(($latest - $arrival) / 17.0))}]
     lassign [$leaf getLocation] x y
     for {set stage 1} {$stage <= $stages} {incr stage} {
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [sta::find_pin [$leaf getName]/A] \
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $pin \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name [$leaf getName]_delay_${round}_$stage -net_name [$leaf getName]_delayed_${round}_$stage
     }
@@ -108,14 +115,17 @@ if {$round < $last} {
 
 # leaf sizes
 # SLVT only, like the rest of the tree, so that the pins keep together at
-# every corner. Each buffer takes the size that brings its pin nearest the
-# latest pin's earliest arrival.
+# every corner. Each delay stage next to a pin takes the size that brings its
+# pin nearest the latest pin's earliest arrival.
 if {$round == $last} {
   set sizes [lmap size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10} {string cat $size _ASAP7_75t_SL}]
   set choices {}
   foreach {leaf pin} $leaves {
     set original [[$leaf getMaster] getName]
-    foreach master $sizes {
+    # A leaf of the tree stage keeps its size, since its input is on the
+    # trunk, which a resize would reroute; only delay stages are resized.
+    set candidates [expr {[string match *_delay_* [$leaf getName]] ? $sizes : [list $original]}]
+    foreach master $candidates {
       $leaf swapMaster [[ord::get_db] findMaster $master]
       dict set choices $leaf $master [pin_arrival $pin]
     }
@@ -180,26 +190,7 @@ global_route -end_incremental
 # outside the trunk's M4 guide, so the stub was held and the router did not
 # judge the pair. Here the guides are widened by 0.5 um on each side, more
 # than any spacing rule of the routing layers.
-proc near_neighbours {block rerouted halo} {
-  set tile 2000
-  set areas {}
-  foreach name [dict keys $rerouted] {
-    foreach guide [[$block findNet $name] getGuides] {
-      set layer [[$guide getLayer] getName]
-      set box [$guide getBox]
-      set area [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-      lassign $area x1 y1 x2 y2
-      for {set x [expr {$x1 / $tile}]} {$x <= $x2 / $tile} {incr x} {
-        for {set y [expr {$y1 / $tile}]} {$y <= $y2 / $tile} {incr y} {
-          dict lappend areas "$layer $x $y" $area
-        }
-      }
-    }
-  }
-  return [nets_with_shapes $block $rerouted [list in_tile_areas $areas $tile]]
-}
-set near [near_neighbours $block $rerouted [expr {round(0.5 * $dbu)}]]
+set near [route_neighbours $block $rerouted [expr {round(0.5 * $dbu)}]]
 set rerouted [free_nets $block $near $rerouted]
 set neighbours [llength $near]
 set held [hold_wires $block $rerouted]
