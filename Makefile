@@ -304,13 +304,15 @@ signoff-lane: $(BUILD)/lane/final.gds $(BUILD)/lane/views/bert_lane_TT.lib
 signoff-hub: $(BUILD)/hub/final.gds $(BUILD)/hub/views/bert_hub_TT.lib
 	signoff run signoff/bert_hub.toml -j $(JOBS) --out $(SIGNOFF_OUT)/bert_hub
 
-signoff-top: $(BUILD)/top/final.gds signoff-lane signoff-hub
+signoff-top: $(BUILD)/top/final.gds $(BUILD)/top/views/bert_top_TT.lib
 	signoff run signoff/bert_top.toml -j $(JOBS) --out $(SIGNOFF_OUT)/bert_top
 
-# Every own check runs (-k) even where one fails; then the summary names each
-# dropped ECO repair, and make fails if a check failed.
-signoff: signoff-top views
-	@status=0; $(MAKE) -k reset-xsim scan-shift-lane scan-shift-hub scan-shift-top bank-latency vt-share \
+# Every sign-off run and own check runs (-k) even where one fails or a level
+# is not signed off; then the summary names each dropped ECO repair and each
+# level's verdict, and make fails if a check failed.
+signoff: views
+	@status=0; $(MAKE) -k signoff-lane signoff-hub signoff-top \
+	  reset-xsim scan-shift-lane scan-shift-hub scan-shift-top bank-latency vt-share \
 	  flat-timing idle-power || status=1; \
 	for name in $(LEVELS); do \
 	  for file in $(BUILD)/$$name/eco_dropped $(BUILD)/$$name/balance_dropped; do \
