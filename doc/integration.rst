@@ -65,81 +65,7 @@ The views leave out:
 * slew and capacitance limits on the partitions' pins, which the top's SDC covers with its own 320 ps transition limit.
 * SRAM timing beyond a typical view. The SRAM masters have a typical Liberty view only, derated by 10% at every corner, so every figure on a path through an SRAM, inside the views too, is an estimate.
 
-.. list-table:: Worst slack of each interface in run r15, flat and on the views (ps)
-   :header-rows: 1
-
-   * - interface
-     - setup SS
-     - hold SS
-     - setup FF
-     - hold FF
-   * - PHY ports to lanes
-     - 73.3 / 112.0
-     - 89.4 / 124.4
-     - 220.0 / 245.5
-     - 30.2 / 54.9
-   * - lane to hub
-     - 271.5 / 304.1
-     - 132.2 / 186.8
-     - 531.8 / 547.5
-     - 39.3 / 68.7
-   * - hub to lane
-     - 275.7 / 286.7
-     - 147.7 / 208.6
-     - 550.4 / 559.5
-     - 58.9 / 92.0
-   * - reset, top to partitions
-     - 44.6 / 80.2
-     - 362.2 / 378.1
-     - 369.0 / 397.4
-     - 185.7 / 192.4
-   * - register bus, top to lane
-     - 2.5 / 46.9
-     - 176.1 / 177.2
-     - 311.9 / 342.0
-     - 92.3 / 98.5
-   * - register bus, lane to top
-     - 196.4 / 200.5
-     - 82.4 / 104.9
-     - 418.0 / 420.0
-     - 28.5 / 39.8
-   * - register bus, top to hub
-     - 216.4 / 243.6
-     - 231.5 / 247.2
-     - 489.8 / 506.2
-     - 119.9 / 130.6
-   * - register bus, hub to top
-     - 471.6 / 474.3
-     - 92.7 / 109.4
-     - 630.1 / 632.4
-     - 41.0 / 49.9
-   * - lane trigger to top
-     - 112.0 / 116.7
-     - 243.1 / 262.6
-     - 386.2 / 389.2
-     - 115.7 / 125.0
-   * - timebase, trigger and ready, top to hub
-     - 268.4 / 303.9
-     - 210.9 / 228.8
-     - 527.6 / 557.1
-     - 92.7 / 103.1
-   * - readout, hub to top
-     - 387.9 / 390.9
-     - 73.2 / 94.0
-     - 591.7 / 594.0
-     - 37.8 / 49.0
-   * - scan in, top to partitions
-     - 224.6 / 246.8
-     - 47.2 / 80.7
-     - 432.7 / 446.2
-     - 29.9 / 53.8
-   * - scan out, partitions to top
-     - 274.8 / 280.8
-     - 140.2 / 151.1
-     - 479.2 / 487.2
-     - 77.0 / 80.7
-
-The views read up to 44.4 ps more setup slack and 60.9 ps more hold slack than flat timing, the most on the register bus to lane 2 at SS (+2.5 ps flat, +46.9 ps on the views). Flat timing misses no check in run r15, so ``make view-compare`` passes. The top's tree step repairs setup into the partitions with 30 ps more uncertainty for this reason. The partition boundaries are judged by flat timing, and the views serve for the top's own paths.
+The worst slack of each interface, flat and on the views, and the views' largest optimism are in the Flat timing part of the Hand-off figures section, from the run named there. The top's tree step repairs setup into the partitions with 30 ps more uncertainty for this reason. The partition boundaries are judged by flat timing, and the views serve for the top's own paths.
 
 Hand-off figures
 ----------------

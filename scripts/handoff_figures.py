@@ -34,7 +34,11 @@ Flat timing
 
 $flat_table
 
-The worst slack of each interface, flat and on the views, is in the table of the previous section.
+``make view-compare`` gives the worst slack of each interface, flat and on the partitions' views, in the functional mode (flat / views):
+
+$view_table
+
+$view_summary
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -118,7 +122,7 @@ def inputs():
     paths += [f"checks/idle_power/{window}/breakdown.txt" for window in POWER_WINDOWS]
     paths += [f"checks/idle_power/{window}.power.log" for window in POWER_WINDOWS]
     paths += [f"signoff/bert_{level}/report.json" for level in LEVELS]
-    paths += ["checks/vt_share.log"]
+    paths += ["checks/vt_share.log", "checks/view_compare/compare.txt"]
     paths += [f"checks/scan_shift/{level}/{name}" for level in LEVELS for name in ("chains.json", "judge.log")]
     return paths
 
@@ -161,6 +165,58 @@ def flat_table(build, run):
             worst = search(rf"^\s*worst {kind}\s+{NUMBER} ps\s+.*?: (\S+) -> (\S+)\s*$", text, path, f"worst {kind} path")
             rows.append([mode, corner, setup, hold, f"{kind}, ``{worst.group(1)}`` to ``{worst.group(2)}``"])
     return list_table(f"Flat timing, run {run} (ps)", ["mode", "corner", "setup WNS", "hold WNS", "worst path"], rows)
+
+
+def view_table(build, run):
+    path, text = read(build, "checks/view_compare/compare.txt")
+    row = re.compile(rf"^(\S.*?)\s+(SS|FF)\s+({NUMBER})\s+({NUMBER})\s+([+-]{NUMBER})"
+                     rf"\s+({NUMBER})\s+({NUMBER})\s+([+-]{NUMBER})\s*$")
+    header = re.compile(r"^(slack in ps, diff is the views less flat|interface\s+corner\s+setup flat.*)$")
+    slacks = {}
+    stated = None
+    for number, line in enumerate(text.splitlines(), 1):
+        if not line.strip() or header.match(line):
+            continue
+        closing = re.match(rf"^the views read at most ({NUMBER}) ps more setup slack and ({NUMBER}) ps more hold slack "
+                           rf"than flat timing$", line)
+        if closing:
+            stated = (float(closing.group(1)), float(closing.group(2)))
+            continue
+        match = row.match(line)
+        if not match:
+            raise FigureError(f"{path} line {number} does not parse: {line.strip()}")
+        name, corner, *values = match.groups()
+        slacks.setdefault(name, {})[corner] = [float(value) for value in values]
+    if not slacks:
+        raise FigureError(f"{path} has no interface rows")
+    for name, corners in slacks.items():
+        if sorted(corners) != sorted(CORNERS):
+            raise FigureError(f"{path} has interface {name} at {', '.join(sorted(corners))}, not at SS and FF")
+    rows = []
+    for name, corners in slacks.items():
+        cells = []
+        for corner in CORNERS:
+            setup_flat, setup_views, _, hold_flat, hold_views, _ = corners[corner]
+            cells += [f"{setup_flat:.1f} / {setup_views:.1f}", f"{hold_flat:.1f} / {hold_views:.1f}"]
+        rows.append([name] + [cells[0], cells[1], cells[2], cells[3]])
+    table = list_table(f"Worst slack of each interface in run {run}, flat / views (ps)",
+                       ["interface", "setup SS", "hold SS", "setup FF", "hold FF"], rows)
+
+    # the largest optimism of the views, and where the setup optimism lies
+    setup_most = max(((corners[corner][2], name, corner) for name, corners in slacks.items() for corner in CORNERS))
+    hold_most = max(corners[corner][5] for corners in slacks.values() for corner in CORNERS)
+    if stated is None:
+        raise FigureError(f"{path} has no line with the views' largest optimism")
+    if abs(stated[0] - setup_most[0]) > 0.05 or abs(stated[1] - hold_most) > 0.05:
+        raise FigureError(f"{path} states {stated[0]} and {stated[1]} ps, its rows give {setup_most[0]} and {hold_most} ps")
+    flat_misses = sum(1 for corners in slacks.values() for corner in CORNERS
+                      if corners[corner][0] < 0 or corners[corner][3] < 0)
+    _, name, corner = setup_most
+    setup_flat, setup_views = slacks[name][corner][0], slacks[name][corner][1]
+    summary = (f"In run {run} the views read up to {setup_most[0]:.1f} ps more setup slack and {hold_most:.1f} ps more "
+               f"hold slack than flat timing, the most setup on {name} at {corner} ({setup_flat:+.1f} ps flat, "
+               f"{setup_views:+.1f} ps on the views). Flat timing misses {flat_misses} of these checks.")
+    return table, summary
 
 
 def arrival_table(build, run):
@@ -288,9 +344,12 @@ def scan_table(build, run):
 
 def figures(build, run):
     power, idle_share = power_tables(build, run)
+    views, view_summary = view_table(build, run)
     body = TEMPLATE.substitute(
         run=run,
         flat_table=flat_table(build, run),
+        view_table=views,
+        view_summary=view_summary,
         arrival_table=arrival_table(build, run),
         insertion_tables=insertion_tables(build, run),
         power_table=power,

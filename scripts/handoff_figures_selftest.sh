@@ -70,6 +70,8 @@ unreadable() {
 }
 unreadable vt_share_cells checks/vt_share.log "s/^(PASS|FAIL) bert_hub: SLVT ([0-9.]+)% of [0-9]+/\1 bert_hub: SLVT \2% of many/"
 unreadable flat_setup_wns checks/flat_timing/func_SS.log "s/^setup WNS +-?[0-9.]+ ps/setup WNS      nan ps/"
+unreadable view_compare_row checks/view_compare/compare.txt "s/^(PHY ports to lanes +SS +)[0-9.]+/\1n.a./"
+unreadable view_compare_optimism checks/view_compare/compare.txt "s/^the views read at most [0-9.]+/the views read at most 1.0/"
 unreadable breakdown_line checks/idle_power/idle/breakdown.txt "1s/ mW$/ W/"
 
 if [ $failures -ne 0 ]; then
