@@ -313,7 +313,7 @@ signoff-top: $(BUILD)/top/final.gds $(BUILD)/top/views/bert_top_TT.lib
 signoff: views
 	@status=0; $(MAKE) -k signoff-lane signoff-hub signoff-top \
 	  reset-xsim scan-shift-lane scan-shift-hub scan-shift-top bank-latency vt-share \
-	  flat-timing idle-power || status=1; \
+	  flat-timing view-compare idle-power || status=1; \
 	for name in $(LEVELS); do \
 	  for file in $(BUILD)/$$name/eco_dropped $(BUILD)/$$name/balance_dropped; do \
 	    if [ -f $$file ]; then echo "WARNING $$name: $$(cat $$file)"; fi; \
