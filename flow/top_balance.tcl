@@ -93,22 +93,63 @@ global_route -start_incremental
 # on r15's routed top: 18.6 ps for one stage at the hub, 33.8 and 34.6 ps for
 # two at lanes 1 and 3, while the pins without a stage moved by 1.3 ps at
 # most). The next round's leaf is the last stage.
+# A pin with a stage in front of it can move by about -3 to +2.5 ps in the
+# last round, where that stage is resized (BUFx6f and BUFx4 against BUFx2 at
+# about 3 fF in the SS Liberty), while a pin without one stays where it is.
+# Stages in whole numbers alone leave the pins up to 8.5 ps apart, and in the
+# same trial the rounds after the first swung between 10 and 14 ps. So each
+# round takes the target arrival at which the pins, each with the number of
+# new stages and the point of its reach nearest the target, spread least;
+# ties go to fewer stages, then to the earlier target.
+set stage_delay 17.0
+proc reach {arrival staged stages} {
+  set base [expr {$arrival + $::stage_delay * $stages}]
+  if {$staged || $stages > 0} {
+    return [list [expr {$base - 3.0}] [expr {$base + 2.5}]]
+  }
+  return [list $base $base]
+}
 if {$round < $last} {
-  set latest [tcl::mathfunc::max {*}$arrivals]
-  set total 0
-  foreach {leaf pin} $leaves arrival $arrivals {
-    set stages [expr {int(round(($latest - $arrival) / 17.0))}]
+  set earliest [expr {[tcl::mathfunc::min {*}$arrivals] - 3.0}]
+  set latest [expr {[tcl::mathfunc::max {*}$arrivals] + 40.0}]
+  set best ""
+  for {set target $earliest} {$target <= $latest} {set target [expr {$target + 0.25}]} {
+    set points {}
+    set plan {}
+    foreach {leaf pin} $leaves arrival $arrivals {
+      set staged [string match *_delay_* [$leaf getName]]
+      set chosen ""
+      for {set stages 0} {$stages <= 3} {incr stages} {
+        lassign [reach $arrival $staged $stages] low high
+        set point [expr {min(max($target, $low), $high)}]
+        if {$chosen eq "" || abs($point - $target) < abs([lindex $chosen 1] - $target) - 0.01} {
+          set chosen [list $stages $point]
+        }
+      }
+      lappend plan [lindex $chosen 0]
+      lappend points [lindex $chosen 1]
+    }
+    set spread [spread_of $points]
+    set total [tcl::mathfunc::round [::tcl::mathop::+ 0 {*}$plan]]
+    if {$best eq "" || $spread < [lindex $best 0] - 0.25 \
+          || (abs($spread - [lindex $best 0]) <= 0.25 && $total < [lindex $best 1])} {
+      set best [list $spread $total $target $plan]
+    }
+  }
+  lassign $best spread total target plan
+  puts [format "balance: round %s: target %.1f ps, %d delay stages, pins within %.1f ps after the last round's sizes" \
+    $round $target $total $spread]
+  foreach {leaf pin} $leaves arrival $arrivals stages $plan {
     lassign [$leaf getLocation] x y
     for {set stage 1} {$stage <= $stages} {incr stage} {
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $pin \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name [$leaf getName]_delay_${round}_$stage -net_name [$leaf getName]_delayed_${round}_$stage
     }
-    puts [format "balance: round $round: %s takes %d delay stages for %.1f ps" [$leaf getName] $stages [expr {$latest - $arrival}]]
-    incr total $stages
+    puts [format "balance: round $round: %s takes %d delay stages for %.1f ps" [$leaf getName] $stages [expr {$target - $arrival}]]
   }
   if {!$total} {
-    puts "balance: round $round: no pin is a delay stage short, the routed database passes unchanged"
+    puts "balance: round $round: no pin takes a delay stage, the routed database passes unchanged"
     pass_through
   }
 }
@@ -116,7 +157,7 @@ if {$round < $last} {
 # leaf sizes
 # SLVT only, like the rest of the tree, so that the pins keep together at
 # every corner. Each delay stage next to a pin takes the size that brings its
-# pin nearest the latest pin's earliest arrival.
+# pin nearest the measured arrival at which the pins spread least.
 if {$round == $last} {
   set sizes [lmap size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10} {string cat $size _ASAP7_75t_SL}]
   set choices {}
@@ -131,9 +172,26 @@ if {$round == $last} {
     }
     $leaf swapMaster [[ord::get_db] findMaster $original]
   }
-  set wanted 0.0
+  # the arrival, among those measured, at which the nearest sizes spread least
+  set wanted ""
+  set least ""
   dict for {leaf by_master} $choices {
-    set wanted [expr {max($wanted, [tcl::mathfunc::min {*}[dict values $by_master]])}]
+    foreach candidate [dict values $by_master] {
+      set points {}
+      dict for {other arrivals_by_master} $choices {
+        set nearest ""
+        foreach arrival [dict values $arrivals_by_master] {
+          if {$nearest eq "" || abs($arrival - $candidate) < abs($nearest - $candidate)} {
+            set nearest $arrival
+          }
+        }
+        lappend points $nearest
+      }
+      if {$least eq "" || [spread_of $points] < $least} {
+        set least [spread_of $points]
+        set wanted $candidate
+      }
+    }
   }
   foreach {leaf pin} $leaves {
     set best [[$leaf getMaster] getName]
