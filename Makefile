@@ -298,20 +298,27 @@ $(BUILD)/top/abstracts_match: $(views_top) $(front_views_top)
 	@touch $@
 
 .PHONY: signoff signoff-lane signoff-hub signoff-top
-signoff-lane: $(BUILD)/lane/final.gds $(BUILD)/lane/views/bert_lane_TT.lib
-	signoff run signoff/bert_lane.toml -j $(JOBS) --out $(SIGNOFF_OUT)/bert_lane
+SIGNOFF_OUT := $(BUILD)/signoff
+CHECKS := $(BUILD)/checks
+JOBS ?= 8
+# Each level's sign-off runs once its GDS and views exist, so that the
+# partitions' runs go on beside the top's build. A run that does not pass
+# still leaves its report, whose verdict the summary of make signoff reads;
+# it runs again when its level's files, the limits, the pending list, the RTL,
+# the tests or the constraints change.
+signoff_sources := $(shell find rtl tests signoff constraints -type f 2>/dev/null)
+define signoff_rule
+$(SIGNOFF_OUT)/bert_$(1)/report.json: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/views/bert_$(1)_TT.lib $(signoff_sources)
+	-signoff run signoff/bert_$(1).toml -j $(JOBS) --out $(SIGNOFF_OUT)/bert_$(1)
+signoff-$(1): $(SIGNOFF_OUT)/bert_$(1)/report.json
+endef
+$(foreach name,lane hub top,$(eval $(call signoff_rule,$(name))))
 
-signoff-hub: $(BUILD)/hub/final.gds $(BUILD)/hub/views/bert_hub_TT.lib
-	signoff run signoff/bert_hub.toml -j $(JOBS) --out $(SIGNOFF_OUT)/bert_hub
-
-signoff-top: $(BUILD)/top/final.gds $(BUILD)/top/views/bert_top_TT.lib
-	signoff run signoff/bert_top.toml -j $(JOBS) --out $(SIGNOFF_OUT)/bert_top
-
-# Every sign-off run and own check runs (-k) even where one fails or a level
-# is not signed off; then the summary names each dropped ECO repair and each
-# level's verdict, and make fails if a check failed.
-signoff: views
-	@status=0; $(MAKE) -k signoff-lane signoff-hub signoff-top \
+# Every own check runs (-k) even where one fails; then the summary names each
+# dropped ECO repair and each level's verdict, and make fails if an own check
+# failed or a level's sign-off reads FAIL.
+signoff: views signoff-lane signoff-hub
+	@status=0; $(MAKE) -k signoff-top \
 	  reset-xsim scan-shift-lane scan-shift-hub scan-shift-top bank-latency vt-share \
 	  flat-timing view-compare idle-power || status=1; \
 	for name in $(LEVELS); do \
@@ -320,10 +327,11 @@ signoff: views
 	  done; \
 	done; \
 	for name in lane hub top; do \
-	  python3 -c "import json,sys; print('bert_$$name: SIGNOFF', json.load(open(sys.argv[1]))['verdict'])" \
+	  python3 -c "import json,sys; verdict = json.load(open(sys.argv[1]))['verdict']; \
+	    print('bert_$$name: SIGNOFF', verdict); sys.exit(verdict == 'FAIL')" \
 	    $(SIGNOFF_OUT)/bert_$$name/report.json || status=1; \
 	done; \
-	[ $$status -eq 0 ] || { echo "make signoff: an own check failed"; exit 1; }
+	[ $$status -eq 0 ] || { echo "make signoff: an own check failed or a level's sign-off reads FAIL"; exit 1; }
 
 ci-place: $(BUILD)/lane/global_place.odb
 	@echo "== lane placement checks"
@@ -331,9 +339,6 @@ ci-place: $(BUILD)/lane/global_place.odb
 	  $(openroad) -log $(BUILD)/lane/check_place.log flow/check_place.tcl
 
 # own checks
-SIGNOFF_OUT := $(BUILD)/signoff
-CHECKS := $(BUILD)/checks
-JOBS ?= 8
 
 .PHONY: test ci model-test function-test ci-floorplan ci-early check-floorplan-% scan-shift-% \
   reset-xsim bank-latency vt-share selftest flat-timing idle-power
