@@ -523,3 +523,36 @@ One row per run that reached a stage worth recording. WNS and TNS are setup figu
      - 0
      -
      - 1,728
+   * - r16_closing_clean_checkout
+     - 0192917
+     - lane
+     - clean-checkout ``make signoff``, final database equal to r15's, SIGNOFF PASS (also ``--release``)
+     - +1.8
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 19,741
+     - 2,732
+   * - r16_closing_clean_checkout
+     - 0192917
+     - hub
+     - clean-checkout ``make signoff``, final database equal to r15's, SIGNOFF PASS (also ``--release``)
+     - +6.0
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 23,128
+     - 3,863
+   * - r16_closing_clean_checkout
+     - 0192917
+     - top
+     - balance at the partition pins (1.7 ps), ECO with pin-slew margin, whole reroute, final, SIGNOFF PASS (also ``--release``)
+     - +29.4
+     - 0
+     - +17.1
+     - 0
+     - 0
+     - 10,758
+     - 1,727

@@ -2,33 +2,33 @@
 
 Tatting-BERT is the four-lane DisplayPort 8b/10b compliance and bit-error-rate analyzer of a protocol analyzer ASIC, built in ASAP7 at 1.125 GHz. Each lane takes one 10-bit symbol per cycle from the PHY elastic buffer, finds symbol alignment blind, decodes 8b/10b with running disparity, runs PRBS7/9/15/23/31, DP-scrambler, D10.2 and 80-bit custom checkers until one locks, and counts errors in 48-bit counters with a burst-length histogram. The hub deskews the lanes, stripes a 64-bit four-lane capture word per cycle across a ring of sixteen SRAMs and timestamps error bursts into an event log. The top holds the AXI4-Lite register port, the AXI4-Stream readout, the timebase and the trigger pins. The design has three levels: the lane partition (placed four times), the hub partition and the top.
 
-![top level after routing, run r15](doc/images/top_small.png)
+![top level after routing, run r16](doc/images/top_small.png)
 
-The lane and the hub are signed off (SIGNOFF PASS in run r15, also with `--release`). The top is SIGNOFF OPEN on one item, a pin over the slew limit, so the design as a whole is not signed off. The figures below name the run of the run table (`runs/runs.rst`) that made them. Run r15 was built from the databases of r13, a clean-clone run, by rerunning the stages whose inputs had changed (`runs/r15_partitions_signed_off.rst`).
+Every level is signed off: the lane, the hub and the top read SIGNOFF PASS in run r16, one `make signoff` from a clean checkout into an empty build folder (`runs/r16_closing_clean_checkout.rst`), and each level also with `--release`. Flat timing across the levels meets setup and hold in both modes with the partition clock pins within 1.4 ps. One own target is missed: idle power, at 17.0% of full load against 15%, after three attempts. The figures below name the run of the run table (`runs/runs.rst`) that made them.
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, lane | 1.125 GHz, SS 0.63 V 100 C, hold at FF | SIGNOFF PASS: setup +1.4 ps at SS, hold +3.5 ps at FF, 0 routing markers | r15 |
-| core clock, hub | as above | SIGNOFF PASS: setup +6.4 ps at SS, hold +0.2 ps at FF, 0 routing markers | r15 |
-| core clock, top | as above | SIGNOFF OPEN: setup +14.0 ps at SS, hold +16.6 ps at FF, 0 routing markers, every clock pin under 60 ps at TT; 1 pin over the 320 ps slew limit at SS (347.1 ps, lane 2's `scan_out[6]`) | r15 |
-| setup and hold with extracted parasitics, flat | met at SS and FF, both modes | met: setup +2.5 ps at SS (register bus to lane 2), hold +8.1 ps at FF, on the final netlists of every level | `make flat-timing`, r15 |
-| clock insertion at port registers | one common target, 350 ps | in flat timing the lanes reach their port registers 343.5 to 344.8 ps and the hub 345.1 ps after their pins, and the top's port registers sit 346.1 ps after the pins' mean; the pins spread over 7.9 ps against 5 | `make flat-timing`, r15 |
-| port registers from their mean | 44 ps (5% of the period) | 15.8 ps lane, 22.7 ps hub on the final routes; the top's clocks check passes it | r15 |
+| core clock, lane | 1.125 GHz, SS 0.63 V 100 C, hold at FF | SIGNOFF PASS: setup +1.4 ps at SS, hold +3.5 ps at FF, 0 routing markers | r16 |
+| core clock, hub | as above | SIGNOFF PASS: setup +6.4 ps at SS, hold +0.2 ps at FF, 0 routing markers | r16 |
+| core clock, top | as above | SIGNOFF PASS: setup +16.7 ps at SS, hold +17.1 ps at FF, 0 routing markers, every clock pin under 60 ps at TT (worst 20.9 ps), every pin under the 320 ps slew limit at SS (worst 281.6 ps) | r16 |
+| setup and hold with extracted parasitics, flat | met at SS and FF, both modes | met: setup +12.3 ps at SS (register bus to lane 2), hold +6.4 ps at FF, on the final netlists of every level | `make flat-timing`, r16 |
+| clock insertion at port registers | one common target, 350 ps | in flat timing the lanes reach their port registers 344.1 to 344.9 ps and the hub 344.9 ps after their pins, and the top's port registers sit 345.1 ps after the pins' mean; the pins lie within 1.4 ps at SS against 5 | `make flat-timing`, r16 |
+| port registers from their mean | 44 ps (5% of the period) | 15.8 ps lane, 22.7 ps hub on the final routes; the top's clocks check passes it | r16 |
 | readout throughput | 4,000 symbols per 1,000 cycles | 4,000 | bench `test=workload` |
 | lane error to `trig_out` | at most 7 cycles | 4 | bench `test=trigger_latency` |
 | bank read latency | at most 8 cycles, identical for every bank | 4, proved for every bank | `make bank-latency` |
 | cells | lane 19,000, hub 19,000, top 9,000 | 16,492, 15,315, 5,077 after synthesis | r11 |
-| SLVT share | at most 35% | 17.7% lane, 14.9% hub, 13.7% top on the final netlists | `make vt-share`, r15 |
+| SLVT share | at most 35% | 17.7% lane, 14.9% hub, 13.7% top on the final netlists | `make vt-share`, r16 |
 | starting utilization | lane 54%, hub 52% | 58.8% lane and 64.7% hub after routing | r13 |
 | outline | about 1.3:1 | 288.4 x 215.2 um, 1.34:1 | `make check-floorplan-top`, r11 |
 | channels between partitions | at most 12 um | 6.0 um, margins 10.0 um | `make check-floorplan-top` |
 | scan chains | at most 250 flops | 172 lane, 219 hub, 161 top; every chain of every level flushes on its final netlist (16, 24 and 100 chains, the top's with the partitions' chains brought to its ports) | r02, r11, `make scan-shift-LEVEL` |
-| static IR drop | 1% in each partition, 2% at the top | 0.31% lane, 0.53% hub, 1.90% top in sign-off, the top on the bump sites over its M9 straps | r15 |
-| idle standard-cell power | at most 15% of full load | 16.9% (5.42 of 32.03 mW) on the final netlists with extracted parasitics | `make idle-power`, r15 |
-| bench coverage | 90% of lines and branches | 100% of lines at every level; 99.0% of branches at the lane (311 of 314), 100% at the hub, 99.0% at the top in r11 | sign-off, r13 (top r11) |
-| mutants caught | 85%, and 70% in control logic | 93.3% and 85% at the top (mutant 93 undecided under load, proved equivalent in r12 and r13's release run), 93.3% and 95% at the lane, 96.7% and 95% at the hub by its own bench (100% with the bench of its register port, `runs/mutant_tests.rst`); the other eight survivors cannot be caught through the ports, for the reasons given there | sign-off, r15 |
+| static IR drop | 1% in each partition, 2% at the top | 0.31% lane, 0.53% hub, 1.90% top in sign-off, the top on the bump sites over its M9 straps | r16 |
+| idle standard-cell power | at most 15% of full load | missed: 17.0% (5.44 of 32.04 mW) on the final netlists with extracted parasitics | `make idle-power`, r16 |
+| bench coverage | 90% of lines and branches | 100% of lines at every level; 99.0% of branches at the lane (311 of 314), 100% at the hub, 99.0% at the top | sign-off, r16 |
+| mutants caught | 85%, and 70% in control logic | 93.3% and 90% at the top, 93.3% and 95% at the lane, 96.7% and 100% at the hub; the survivors (lane 15, 26 and 96, hub 30, top 9, 28, 102 and 106) are those of r12, and `runs/mutant_tests.rst` gives for each why no test through the ports catches it (hub 95 is caught by the bench of the hub's register port) | sign-off, r16 |
 
 ## Release 1.0
 
@@ -48,17 +48,15 @@ Release 1.0 is commit ebe5ba6 (tag `v1.0`), built by run r13: one `make signoff`
 
 SRAM timing rests on the typical-only Liberty view of the SRAM macros, derated by 10% at every corner, so every figure on an SRAM path is an estimate.
 
-## After release 1.0
+## Closing run r16
 
-Run r15 (`runs/r15_partitions_signed_off.rst`) took main's changes through the flow from r13's databases. The lane and the hub are SIGNOFF PASS. The lane's ECO takes a BUFx2 SLVT delay cell on the PHY paths (hold +3.5 ps), and the hub keeps 25 ps of hold on its input paths, with a swap to SLVT cells on paths that the whole reroute left under 5 ps of setup (hold +0.2 ps, setup +6.4 ps). At the top, far clock leaves are split, the top's registers stand 370 ps after the partition pins on placement estimates, setup into the partitions is repaired with the 30 ps of derate that their views leave out, the balance runs five rounds, and a whole reroute follows the ECO. The top passes routing, drc, clocks, slack and levels, and flat timing meets setup and hold in both modes. Still open:
+Run r16 (`runs/r16_closing_clean_checkout.rst`) built every level from a clean clone of commit 0192917 with `make -j3 signoff` in 4 hours 18 minutes at 8 threads per OpenROAD run; the Makefile's sign-off rules (235ca76) and the pending list (6a77607) were brought in before the sign-off runs read them, and change no flow stage's input. The partitions' databases equal r15's byte for byte. At the top, the balance puts its delay stages between each leaf buffer and its partition pin, off the trunk, and picks the target at which the pins spread least (1.7 ps in the flow, 1.4 ps in flat timing, against 7.9 ps in r15), and the ECO buffers each partition output whose loads read over 85% of the slew limit (lane 2's `scan_out[4]` to `[6]`), which cleared the slew pin of r15. Still open:
 
-| item | figure in r15 | cause |
+| item | figure in r16 | cause |
 |---|---|---|
-| top slew | 1 pin over 320 ps at SS (347.1 ps at the first repeater of lane 2's `scan_out[6]`) | the ECO buffers a partition pin's wire only where its own timer reads it over the limit, and it read this one under |
-| flat timing | partition clock pins spread over 7.9 ps against 5 | each balance round reroutes the partition trunk, which moves every pin again |
-| idle power | 16.9% of full load against 15% | the ungated tree buffers, mostly delay-chain BUFx16f cells, draw 3.97 of the 5.42 mW |
+| idle power | 17.0% of full load against 15% | the ungated tree buffers, mostly delay-chain BUFx16f cells, draw 3.99 of the 5.44 mW; three attempts (r07, r10, r12) missed it |
 
-The partitions' timing views still read up to 44.4 ps more setup slack and 60.9 ps more hold slack than flat timing (`make view-compare`, which passes now that flat timing misses nothing), since they leave out the partitions' derate, early output delays and pin slew. Run r15 is not a clean-checkout run: its stages were rerun in a copy of r13's build folder, at three commits, as its record lists.
+The partitions' timing views read up to 43.6 ps more setup slack and 61.3 ps more hold slack than flat timing (`make view-compare`, which passes, since flat timing misses nothing), since they leave out the partitions' derate, early output delays and pin slew. The hub's hold passes by 0.2 ps and the lane's PHY setup by 1.4 ps.
 
 ## RTL freeze
 
@@ -79,8 +77,8 @@ The test command is `make test`. It runs the reference model's tests, the sign-o
 | command | what it does |
 |---|---|
 | `make all` | every level through placement, in `build/`; the top is placed on the partitions' placed abstracts |
-| `make LEVEL-STAGE` | one stage of one level (`lane`, `hub`, `top`; `synth`, `floorplan`, `pdn`, `global_place`, `place`, `cts`, `global_route`, `route`, `trim` (lane), `balance` (top), `eco`, `reroute` (lane, hub), `final`, `views`) |
-| `make signoff` | every level to GDS and views, `signoff run` on each, and the own checks; it names every dropped repair and fails if an own check fails |
+| `make LEVEL-STAGE` | one stage of one level (`lane`, `hub`, `top`; `synth`, `floorplan`, `pdn`, `global_place`, `place`, `cts`, `global_route`, `route`, `trim` (lane), `balance` (top), `eco`, `reroute`, `final`, `views`) |
+| `make signoff` | every level to GDS and views, `signoff run` on each (the partitions' beside the top's build), and the own checks with `make view-compare`; it names every dropped repair and each level's verdict, and fails if an own check fails or a level reads FAIL |
 | `make views` | the hand-off views of every level, with the constraints of each mode |
 | `make pin-tables` | the pin tables of every level from its final DEF, into `doc/pin_orders.rst` |
 | `make handoff-figures RUN=NAME` | the hand-off figures of run NAME from the files of `make signoff` in `build/`, into `doc/handoff_figures.rst` |
@@ -94,7 +92,7 @@ The test command is `make test`. It runs the reference model's tests, the sign-o
 
 Each stage writes a database in `build/LEVEL/` and reruns only when the content of its inputs changes. The thread count of every OpenROAD run is pinned for each level in the Makefile (8 at every level), since routes repeat exactly only at a fixed count.
 
-After the top's clock tree, its clock leaf buffers that stand far from their registers move to them, with delay stages that keep their arrival, and M7 is blocked over a 1 um band along the partitions' M6 pins, so that the top reaches every partition pin in its own layer from outside. After detailed routing the lane's delay chains above late port registers are trimmed on the extracted clock (`trim`), and the top's partition clock pins are balanced in three sessions that route only the changed nets (`balance`). The ECO stage then repairs the routed database: it adds delay stages at a partition's clock pin while its port registers sit more than 5 ps before the 350 ps target, upsizes drivers over the slew limit, and repairs setup and hold, with 15 ps of hold kept on paths from the inputs. On the partitions a whole detailed route from the guides follows (`reroute`), so the ECO routes nothing itself. On the top the ECO routes the changed nets with their neighbours while every other net is held as obstructions, in up to three sessions; a repair that still leaves markers is dropped, the stage prints it, the file `build/top/eco_dropped` names it, and `make signoff` prints it at its end.
+After the top's clock tree, its clock leaf buffers that stand far from their registers move to them, with delay stages that keep their arrival, and M7 is blocked over a 1 um band along the partitions' M6 pins, so that the top reaches every partition pin in its own layer from outside. After detailed routing the lane's delay chains above late port registers are trimmed on the extracted clock (`trim`). The top's partition clock pins are balanced in five sessions that route only the changed nets (`balance`): the first four put delay stages between each leaf buffer and its partition pin, as many as the target arrival at which the pins would spread least needs, and the last resizes those stages on the extraction. The ECO stage then repairs the routed database: it adds delay stages at a partition's clock pin while its port registers sit more than 5 ps before the 350 ps target, upsizes drivers over the slew limit, puts a buffer beside each partition output at the top whose loads read over 85% of the 320 ps limit, and repairs setup and hold, with 25 ps of hold kept on paths from the inputs. A whole detailed route from the guides follows at every level (`reroute`), so the ECO routes nothing itself, and the final stage gives cells on paths with under 5 ps of setup the SLVT flavour, which needs no new wire. A balance round whose route leaves markers is dropped; the stage prints it, the file `build/top/balance_dropped` names it, and `make signoff` prints it at its end.
 
 No constraint file sets a transition limit on clock paths alone. The top's design-wide 320 ps limit also covers its clock pins, and the sign-off command's electrical check measures it there, so the project has no clock-slew script of its own.
 
@@ -102,4 +100,4 @@ No constraint file sets a transition limit on clock paths alone. The top's desig
 
 The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, the review of the plan in `doc/design_review.rst`, and the port budgets, pin orders, hand-off views and hand-off figures in `doc/integration.rst`.
 
-Layout pictures of each level are in `doc/images/`, drawn by `make pictures` from the final databases without fillers and the power mesh: the lane, the hub and the top after routing (`lane_final.png`, `hub_final.png`, `top_final.png` and the small `top_small.png`, r12), the top after placement (`top_place.png`, r06) and the top's trial route (`top_route_trial.png`, r09).
+Layout pictures of each level are in `doc/images/`, drawn by `make pictures` from the final databases without fillers and the power mesh: the lane, the hub and the top after routing (`lane_final.png` and `hub_final.png`, r15 and r16, whose databases are equal; `top_final.png` and the small `top_small.png`, r16), the top after placement (`top_place.png`, r06) and the top's trial route (`top_route_trial.png`, r09).
