@@ -1,7 +1,7 @@
 r16: closing run from a clean checkout
 ======================================
 
-Run r16 is the closing run after release 1.0. A clean clone of commit 0192917 was built into an empty build folder with one command, ``make -j3 signoff``, at 8 threads per OpenROAD run, the count that the Makefile pins for every level. It started at 14:06:57 UTC and ended at 18:25:25 UTC, after 4 hours 18 minutes, with the preview below and a CI run beside it at low priority. Two later commits were brought into the clone while it ran, before the stages that read them:
+Run r16 is the closing run after release 1.0, and its build is release 1.1 (the tree of commit 6a77607; README, section Release 1.1). A clean clone of commit 0192917 was built into an empty build folder with one command, ``make -j3 signoff``, at 8 threads per OpenROAD run, the count that the Makefile pins for every level. It started at 14:06:57 UTC and ended at 18:25:25 UTC, after 4 hours 18 minutes, with the preview below and a CI run beside it at low priority. Two later commits were brought into the clone while it ran, before the stages that read them:
 
 .. list-table::
    :header-rows: 1
@@ -183,3 +183,9 @@ Not run or not met
 - The hub's hold passes by 0.2 ps and the lane's PHY paths keep 1.4 ps of setup, so neither has room for a later change at its ports.
 - ``runs/signoff.csv`` still holds r12's figures; the ``record`` check of every level found r16's within its tolerance, and the file was not renewed with ``--record``.
 - The partitions were not rebuilt with new inputs: their stage inputs are those of r15, whose databases they equal.
+
+Stage times
+-----------
+
+The build folder of r16, with each stage's ``.time`` file, was on a machine that has since been replaced, and the record did not copy the stage times; only the top's whole reroute (20 minutes) is named above. Run r17 repeats the build of release 1.1 on the present machine and gives each level's stage times in the run table's section Stage times of the closing runs.
+

@@ -526,7 +526,7 @@ One row per run that reached a stage worth recording. WNS and TNS are setup figu
    * - r16_closing_clean_checkout
      - 0192917
      - lane
-     - clean-checkout ``make signoff``, final database equal to r15's, SIGNOFF PASS (also ``--release``)
+     - release 1.1: clean-checkout ``make signoff``, final database equal to r15's, SIGNOFF PASS (also ``--release``)
      - +1.8
      - 0
      - +2.2
@@ -537,7 +537,7 @@ One row per run that reached a stage worth recording. WNS and TNS are setup figu
    * - r16_closing_clean_checkout
      - 0192917
      - hub
-     - clean-checkout ``make signoff``, final database equal to r15's, SIGNOFF PASS (also ``--release``)
+     - release 1.1: clean-checkout ``make signoff``, final database equal to r15's, SIGNOFF PASS (also ``--release``)
      - +6.0
      - 0
      - +9.1
@@ -548,7 +548,7 @@ One row per run that reached a stage worth recording. WNS and TNS are setup figu
    * - r16_closing_clean_checkout
      - 0192917
      - top
-     - balance at the partition pins (1.7 ps), ECO with pin-slew margin, whole reroute, final, SIGNOFF PASS (also ``--release``)
+     - release 1.1: balance at the partition pins (1.7 ps), ECO with pin-slew margin, whole reroute, final, SIGNOFF PASS (also ``--release``)
      - +29.4
      - 0
      - +17.1
@@ -556,3 +556,25 @@ One row per run that reached a stage worth recording. WNS and TNS are setup figu
      - 0
      - 10,758
      - 1,727
+
+Stage times of the closing runs
+-------------------------------
+
+Wall time of each level's detailed route and of its whole reroute after the ECO, with the whole build, so that the length of a closing run can be planned. Each OpenROAD run uses the level's pinned 8 threads, and ``make -j3`` runs the lane and the hub side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - release
+     - level
+     - detailed route
+     - reroute
+     - whole build
+   * - r16_closing_clean_checkout
+     - 1.1
+     - every level
+     - not kept
+     - not kept (top: 20 min)
+     - 4 h 18 min, ``make -j3 signoff``
+

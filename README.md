@@ -4,7 +4,7 @@ Tatting-BERT is the four-lane DisplayPort 8b/10b compliance and bit-error-rate a
 
 ![top level after routing, run r16](doc/images/top_small.png)
 
-Every level is signed off: the lane, the hub and the top read SIGNOFF PASS in run r16, one `make signoff` from a clean checkout into an empty build folder (`runs/r16_closing_clean_checkout.rst`), and each level also with `--release`. Flat timing across the levels meets setup and hold in both modes with the partition clock pins within 1.4 ps. One own target is missed: idle power, at 17.0% of full load against 15%, after three attempts. The figures below name the run of the run table (`runs/runs.rst`) that made them.
+Every level is signed off: the lane, the hub and the top read SIGNOFF PASS in run r16, one `make signoff` from a clean checkout into an empty build folder (`runs/r16_closing_clean_checkout.rst`), and each level also with `--release`. That build is release 1.1. Flat timing across the levels meets setup and hold in both modes with the partition clock pins within 1.4 ps. One own target is missed: idle power, at 17.0% of full load against 15%, after three attempts. The figures below name the run of the run table (`runs/runs.rst`) that made them.
 
 ## Targets and results
 
@@ -30,33 +30,23 @@ Every level is signed off: the lane, the hub and the top read SIGNOFF PASS in ru
 | bench coverage | 90% of lines and branches | 100% of lines at every level; 99.0% of branches at the lane (311 of 314), 100% at the hub, 99.0% at the top | sign-off, r16 |
 | mutants caught | 85%, and 70% in control logic | 93.3% and 90% at the top, 93.3% and 95% at the lane, 96.7% and 100% at the hub; the survivors (lane 15, 26 and 96, hub 30, top 9, 28, 102 and 106) are those of r12, and `runs/mutant_tests.rst` gives for each why no test through the ports catches it (hub 95 is caught by the bench of the hub's register port) | sign-off, r16 |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit ebe5ba6 (tag `v1.0`), built by run r13: one `make signoff` from a clean clone into an empty build folder, followed by `signoff run signoff/NAME.toml --release` on each level (record `runs/r13_closing_release.rst`). No level is signed off. Every level's `signoff run` reads SIGNOFF OPEN, and each release run reads SIGNOFF FAIL, since a release admits no open item. The open items, with their figures and causes, are:
+Release 1.1 is the tree of commit 6a77607 (tag `v1.1`), which run r16 built (`runs/r16_closing_clean_checkout.rst`). The commits after it up to the release notes (cf41390, cad4b60 and the one that adds this section) change only records, documents, pictures and the figure in the reason of the idle-power row of `signoff/pending`, and no input of a flow stage. Run r16 was one `make -j3 signoff` from a clean clone into an empty build folder, at 8 threads per OpenROAD run, in 4 hours 18 minutes; it built commit 0192917, and the Makefile's sign-off rules (235ca76) and the pending list (6a77607) were brought into the clone before the sign-off runs read them. The partitions' databases equal r15's byte for byte.
 
-| item | figure in r13 | cause |
-|---|---|---|
-| lane hold | -5.8 ps at FF on `phy_valid` to `in_valid_reg` | the ECO's delay cell costs more setup at SS than the PHY paths' 21 to 24 ps |
-| hub hold | -1.4 ps at FF on 4 bank read data endpoints | after the whole reroute, sign-off reads these paths more than 15 ps worse than the ECO's estimate, so its 15 ps margin did not cover them |
-| top routing | 1 corner-spacing marker on M4 (`partition_clock_trunk`) | the balance stage routes the clock trunk while every other wire is held, and the router does not judge corner spacing against held wires |
-| top slew | 2 pins over 320 ps at SS (386.5 ps) | lane 2's `scan_out[5]` and `[6]` drive about 95 um from inside the lane, and the ECO found no stronger cell |
-| top clock slew | 7 of 1,855 clock pins over 60 ps at TT (worst 169 ps) | one leaf buffer serves register groups up to 158 um apart |
-| top levels | the lane's and the hub's runs are open | as above |
-| flat timing | -9.6 ps setup at SS on the register bus to lane 2; partition clock pins spread over 11.8 ps against 5 | the balance stage raised every pin to the latest, so the top's port registers sit 324 ps after them against 350 |
-| idle power | 16.8% of full load against 15% | the ungated tree buffers, mostly delay-chain BUFx16f cells, draw 3.9 of the 5.4 mW |
-| timing views | up to 70.5 ps more setup and 61.1 ps more hold slack than flat timing | the views leave out the partitions' derate, early output delays and pin slew |
+| level | `make signoff` | `signoff run --release` | main figures |
+|---|---|---|---|
+| `bert_lane` | SIGNOFF PASS, 29 passed | SIGNOFF PASS | setup +1.4 ps at SS, hold +3.5 ps at FF, IR drop 0.31% |
+| `bert_hub` | SIGNOFF PASS, 29 passed | SIGNOFF PASS | setup +6.4 ps, hold +0.2 ps, IR drop 0.53% |
+| `bert_top` | SIGNOFF PASS, 30 passed | SIGNOFF PASS | setup +16.7 ps, hold +17.1 ps, worst slew 281.6 ps at SS, worst clock pin 20.9 ps at TT, mutants 93.3% (90% in control logic) |
 
-SRAM timing rests on the typical-only Liberty view of the SRAM macros, derated by 10% at every corner, so every figure on an SRAM path is an estimate.
+Own checks in r16: flat timing PASS in all four sessions (setup +12.3 ps at SS, hold +6.4 ps at FF, partition clock pins within 1.4 ps at SS), view-compare PASS, vt-share, scan shift at every level, reset-xsim and bank-latency PASS. Idle power FAILS: 17.0% of full load (5.44 of 32.04 mW) against 15%. The tree buffers under no clock gate draw 3.99 of the 5.44 mW (lanes 1.73, hub 1.18, top 1.08 mW), most of them the BUFx16f cells of the tree builder's delay chains; three attempts (r07, r10, r12) missed it, and it is the one row of `signoff/pending`.
 
-## Closing run r16
+The partitions' timing views read up to 43.6 ps more setup slack and 61.3 ps more hold slack than flat timing (`make view-compare`, which passes, since flat timing misses nothing), since they leave out the partitions' derate, early output delays and pin slew. The hub's hold passes by 0.2 ps and the lane's PHY setup by 1.4 ps, which leaves no room for a later change of the ports.
 
-Run r16 (`runs/r16_closing_clean_checkout.rst`) built every level from a clean clone of commit 0192917 with `make -j3 signoff` in 4 hours 18 minutes at 8 threads per OpenROAD run; the Makefile's sign-off rules (235ca76) and the pending list (6a77607) were brought in before the sign-off runs read them, and change no flow stage's input. The partitions' databases equal r15's byte for byte. At the top, the balance puts its delay stages between each leaf buffer and its partition pin, off the trunk, and picks the target at which the pins spread least (1.7 ps in the flow, 1.4 ps in flat timing, against 7.9 ps in r15), and the ECO buffers each partition output whose loads read over 85% of the slew limit (lane 2's `scan_out[4]` to `[6]`), which cleared the slew pin of r15. Still open:
+`runs/signoff.csv` holds the figures of run r12, against which every level's record check passed in r16. It was not renewed from r16, whose build folder was on a machine that has since been replaced; a repeat build of release 1.1 on the present machine (r17) renews it.
 
-| item | figure in r16 | cause |
-|---|---|---|
-| idle power | 17.0% of full load against 15% | the ungated tree buffers, mostly delay-chain BUFx16f cells, draw 3.99 of the 5.44 mW; three attempts (r07, r10, r12) missed it |
-
-The partitions' timing views read up to 43.6 ps more setup slack and 61.3 ps more hold slack than flat timing (`make view-compare`, which passes, since flat timing misses nothing), since they leave out the partitions' derate, early output delays and pin slew. The hub's hold passes by 0.2 ps and the lane's PHY setup by 1.4 ps.
+Release 1.0, commit ebe5ba6 (tag `v1.0`), built by run r13 (`runs/r13_closing_release.rst`), was signed off at no level: every level read SIGNOFF OPEN, on hold at the lane and the hub, routing, slew and clock slew at the top, flat timing and idle power.
 
 ## RTL freeze
 
