@@ -556,11 +556,33 @@ One row per run that reached a stage worth recording. WNS and TNS are setup figu
      - 0
      - 10,758
      - 1,727
+   * - r17_release_1_1_repeat
+     - cad4b60
+     - lane
+     - release 1.1 built again on the present machine, final database as r16's figures give, SIGNOFF PASS (setup +1.4, hold +3.5 in sign-off)
+     - +1.8
+     - 0
+     - +2.2
+     - 0
+     - 0
+     -
+     -
+   * - r17_release_1_1_repeat
+     - cad4b60
+     - hub
+     - release 1.1 built again, detailed route 0 markers; stopped in the whole reroute
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     -
 
 Stage times of the closing runs
 -------------------------------
 
-Wall time of each level's detailed route and of its whole reroute after the ECO, with the whole build, so that the length of a closing run can be planned. Each OpenROAD run uses the level's pinned 8 threads, and ``make -j3`` runs the lane and the hub side by side.
+Wall time of each level's detailed route and of its whole reroute after the ECO, with the whole build, so that the length of a closing run can be planned. Each OpenROAD run uses the level's pinned 8 threads, and ``make -j3`` runs the lane and the hub side by side. The times of r17 were taken with other runs beside it on the same 15 cores, so they are longer than a machine to itself gives.
 
 .. list-table::
    :header-rows: 1
@@ -577,4 +599,16 @@ Wall time of each level's detailed route and of its whole reroute after the ECO,
      - not kept
      - not kept (top: 20 min)
      - 4 h 18 min, ``make -j3 signoff``
+   * - r17_release_1_1_repeat
+     - 1.1
+     - lane
+     - 27 min
+     - 27 min
+     - lane to SIGNOFF PASS in about 3 h, beside the tree trials of r18
+   * - r17_release_1_1_repeat
+     - 1.1
+     - hub
+     - 109 min
+     - stopped
+     - stopped at 06:13, beside r18
 

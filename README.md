@@ -44,7 +44,7 @@ Own checks in r16: flat timing PASS in all four sessions (setup +12.3 ps at SS, 
 
 The partitions' timing views read up to 43.6 ps more setup slack and 61.3 ps more hold slack than flat timing (`make view-compare`, which passes, since flat timing misses nothing), since they leave out the partitions' derate, early output delays and pin slew. The hub's hold passes by 0.2 ps and the lane's PHY setup by 1.4 ps, which leaves no room for a later change of the ports.
 
-`runs/signoff.csv` holds the figures of run r12, against which every level's record check passed in r16. It was not renewed from r16, whose build folder was on a machine that has since been replaced; a repeat build of release 1.1 on the present machine (r17) renews it.
+`runs/signoff.csv` holds the figures of run r12, against which every level's record check passed in r16. It was not renewed from r16, whose build folder was on a machine that has since been replaced. A repeat build of release 1.1 on the present machine (run r17, `runs/r17_release_1_1_repeat.rst`) gave the lane SIGNOFF PASS with r16's figures and the stage times in the run table, and was stopped in the hub's whole reroute, so the file was not renewed from it either; the next closing run renews it.
 
 Release 1.0, commit ebe5ba6 (tag `v1.0`), built by run r13 (`runs/r13_closing_release.rst`), was signed off at no level: every level read SIGNOFF OPEN, on hold at the lane and the hub, routing, slew and clock slew at the top, flat timing and idle power.
 
