@@ -16,6 +16,7 @@ export SRAMS := fakeram_256x64 fakeram_256x128
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
 LEVELS := lane hub top
+STAGE ?= cts
 STAGES := synth floorplan pdn global_place place cts global_route route trim balance eco reroute final views
 
 # clock tree
@@ -283,6 +284,15 @@ $(BUILD)/$(1)/views/$(design_$(1))_%.lib: $(BUILD)/$(1)/final.odb flow/views.tcl
 	  $(openroad) -log $(BUILD)/$(1)/views_$$*.log flow/views.tcl
 
 $(BUILD)/$(1)/views/$(design_$(1)).lef: $(BUILD)/$(1)/views/$(design_$(1))_SS.lib
+
+# Power of the clock network by part at TT on the database of one stage
+# (STAGE, cts by default), with that stage's extraction where it has one:
+# the figure by which a change to the tree is judged before detailed routing.
+$(1)-clock-power:
+	@mkdir -p $(BUILD)/$(1)/clock_power_$(STAGE)
+	env CORNERS="SS TT" IN_DB=$(BUILD)/$(1)/$(STAGE).odb IN_SPEF=$$(wildcard $(BUILD)/$(1)/$(STAGE).spef) $$($(1)_env) \
+	  THREADS=2 OUT_DIR=$(BUILD)/$(1)/clock_power_$(STAGE) $(openroad) -log $(BUILD)/$(1)/clock_power_$(STAGE)/clock_power.log flow/clock_power.tcl
+	@grep "^CLOCKPOWER\|registers mean" $(BUILD)/$(1)/clock_power_$(STAGE)/clock_power.log
 endef
 
 $(foreach name,$(LEVELS),$(eval $(call back_rules,$(name))))

@@ -65,6 +65,20 @@ proc read_constraints {} {
   unset_case_analysis [get_ports scan_en]
 }
 
+# A figure that the constraints give, read from the level's constraint file
+# so that no script writes it again: the first number that follows the
+# pattern, which is a regular expression on one line. A figure that is not
+# there stops the stage.
+proc constraint_figure {pattern what} {
+  set file [open $::env(SDC) r]
+  set text [read $file]
+  close $file
+  if {![regexp -line "^\\s*${pattern}\\s+(\\d+(?:\\.\\d+)?)\\M" $text -> value]} {
+    error "the constraints $::env(SDC) give no $what (pattern: $pattern)"
+  }
+  return $value
+}
+
 # One extraction serves every corner, since the kit has one set of rules.
 # The router's patches are dropped from the database by the extraction, so a
 # stage writes its database first.

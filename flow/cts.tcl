@@ -231,6 +231,352 @@ proc pin_arrival {pin} {
   return [expr {1e12 * [dict get [lindex $arrival 1] SS]}]
 }
 
+# delay chains of small cells
+# The tree builder balances branches of unlike depth with chains of its root
+# cell, BUFx16f, and at the top of each partition's tree those chains lie
+# under no clock gate, so they switch every cycle: in run r16 they were most
+# of the idle power of the lanes and the hub. Behind its first buffer, each
+# chain is built again of the small SLVT buffer that the flow's other delay
+# stages use, along the old chain's path, to the mean arrival that the
+# registers below it had at the slow corner. Chains nearer the root go first,
+# so that a later chain makes up what an earlier one moved. Within a round
+# every chain takes the stage count that its shortfall and its own measured
+# stage delay give, until no count changes.
+set chain_cell BUFx2_ASAP7_75t_SL
+proc is_chain_buffer {inst} {
+  return [string match delaybuf_* [$inst getName]]
+}
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+proc mean_arrival {names} {
+  return [mean_of [lmap name $names {pin_arrival [sta::find_pin $name]}]]
+}
+
+# chains: a run of chain buffers each of which drives the next alone
+set chains {}
+foreach inst [$block getInsts] {
+  if {![is_chain_buffer $inst]} {
+    continue
+  }
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [is_chain_buffer [$driver getInst]] \
+      && [llength [input_loads [[[$driver getInst] findITerm Y] getNet]]] == 1} {
+    continue
+  }
+  set chain [list $inst]
+  set tail $inst
+  while {1} {
+    set loads [input_loads [[$tail findITerm Y] getNet]]
+    if {[llength $loads] != 1 || ![is_chain_buffer [[lindex $loads 0] getInst]]} {
+      break
+    }
+    set tail [[lindex $loads 0] getInst]
+    lappend chain $tail
+  }
+  set names [lmap iterm $loads {timer_name [$iterm getInst] [$iterm getMTerm]}]
+  # The registers below the chain judge it, since a small stage's slower edge
+  # also slows the gates and buffers after it; a chain with none below it is
+  # judged at its loads.
+  set sinks [downstream_registers $tail]
+  if {![llength $sinks]} {
+    set sinks $names
+  }
+  # The head stays, so that the driver above the chain keeps its load and
+  # the branches beside the chain their arrival; a chain of one is kept whole.
+  if {[llength $chain] < 2} {
+    continue
+  }
+  lappend chains [dict create head $inst insts [lrange $chain 1 end] names $names sinks $sinks first [lindex $loads 0] \
+    wanted [mean_arrival $sinks] size [llength $chain] master [[$inst getMaster] getName] \
+    locations [lmap member [lrange $chain 1 end] {$member getLocation}]]
+}
+
+# a chain is ready once no buffer of an unbuilt chain lies above it
+proc chain_ready {chain unbuilt} {
+  set inst [dict get $chain head]
+  while {1} {
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$inst findITerm $input] getNet]
+    if {$net eq "NULL"} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 1
+    }
+    set inst [$driver getInst]
+    if {[dict exists $unbuilt [$inst getName]]} {
+      return 0
+    }
+    if {![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+      return 1
+    }
+  }
+}
+
+# the stage that drives a chain's loads, where it is one of the chain's own
+proc last_stage {index iterm} {
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match delaybuf_small_${index}_* [[$driver getInst] getName]]} {
+    return [$driver getInst]
+  }
+  return ""
+}
+proc remove_stage {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [input_loads $output] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+set chain_lines {}
+set pending $chains
+set index 0
+set round 0
+while {[llength $pending]} {
+  incr round
+  set ready {}
+  set later {}
+  set unbuilt {}
+  foreach chain $pending {
+    foreach inst [dict get $chain insts] {
+      dict set unbuilt [$inst getName] 1
+    }
+  }
+  foreach chain $pending {
+    if {[chain_ready $chain $unbuilt]} {
+      dict set chain index [incr index]
+      lappend ready $chain
+    } else {
+      lappend later $chain
+    }
+  }
+  if {![llength $ready]} {
+    error "cts: no delay chain is ready of [llength $later]"
+  }
+  set pending $later
+
+  # out with the old chains, and the arrival that each leaves
+  foreach chain $ready {
+    set insts [dict get $chain insts]
+    set input [[[dict get $chain head] findITerm Y] getNet]
+    foreach iterm [input_loads [[[lindex $insts end] findITerm Y] getNet]] {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    foreach inst $insts {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+  estimate_parasitics -placement
+  set state {}
+  foreach chain $ready {
+    set bare [mean_arrival [dict get $chain sinks]]
+    dict set state [dict get $chain index] [dict create stages 0 arrival $bare step 17.0 serial 0 \
+      previous {} done 0 tried {}]
+  }
+
+  # Stage counts until none changes. A chain's step is its own stage delay,
+  # measured between its last two counts, since the loads that a stage
+  # drives set it. A count that swings back is settled at whichever of the
+  # two brought the loads nearer.
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set changed 0
+    foreach chain $ready {
+      set i [dict get $chain index]
+      set entry [dict get $state $i]
+      set wanted [dict get $chain wanted]
+      set stages [dict get $entry stages]
+      set arrival [dict get $entry arrival]
+      dict lappend entry tried [format "%d:%.1f" $stages $arrival]
+      set count $stages
+      if {![dict get $entry done]} {
+        set previous [dict get $entry previous]
+        if {[llength $previous] && [lindex $previous 0] != $stages} {
+          dict set entry step [expr {max(5.0, ($arrival - [lindex $previous 1]) / ($stages - [lindex $previous 0]))}]
+        }
+        set count [expr {max(0, $stages + round(($wanted - $arrival) / [dict get $entry step]))}]
+        if {[llength $previous] && $count == [lindex $previous 0]} {
+          if {abs([lindex $previous 1] - $wanted) >= abs($arrival - $wanted)} {
+            set count $stages
+          }
+          dict set entry done 1
+        }
+        dict set entry previous [list $stages $arrival]
+      }
+      dict set entry count $count
+      dict set state $i $entry
+    }
+    # Removals edit the database alone, so the estimate follows them before
+    # the resizer inserts any stage.
+    set removed 0
+    foreach chain $ready {
+      set i [dict get $chain index]
+      while {[dict get $state $i stages] > [dict get $state $i count]} {
+        set stage [last_stage $i [dict get $chain first]]
+        if {$stage eq ""} {
+          error "cts: chain $i has no stage of its own at its loads"
+        }
+        remove_stage $stage
+        dict set state $i stages [expr {[dict get $state $i stages] - 1}]
+        set removed 1
+        set changed 1
+      }
+    }
+    if {$removed} {
+      estimate_parasitics -placement
+    }
+    foreach chain $ready {
+      set i [dict get $chain index]
+      set entry [dict get $state $i]
+      set locations [dict get $chain locations]
+      while {[dict get $entry stages] < [dict get $entry count]} {
+        dict incr entry serial
+        dict incr entry stages
+        # stage n stands where the old chain's buffer n stood, the rest at its end
+        lassign [lindex $locations [expr {min([dict get $entry stages], [llength $locations]) - 1}]] x y
+        insert_buffer -buffer_cell $chain_cell -load_pins [lmap name [dict get $chain names] {sta::find_pin $name}] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name delaybuf_small_${i}_[dict get $entry serial] -net_name delayed_small_${i}_[dict get $entry serial]
+        set changed 1
+      }
+      dict set state $i $entry
+    }
+    if {!$changed} {
+      break
+    }
+    estimate_parasitics -placement
+    foreach chain $ready {
+      set i [dict get $chain index]
+      dict set state $i arrival [mean_arrival [dict get $chain sinks]]
+    }
+  }
+  # The stage that drives the loads takes the size that brings them nearest
+  # their arrival, with the count as it stands or one stage more where even
+  # the slowest size leaves them early, since one small stage is 15 to 30 ps.
+  # Sizes are tried on every chain of the round at once.
+  proc try_sizes {chains_var state_var key} {
+    upvar $chains_var chains $state_var state
+    foreach master $::chain_sizes {
+      foreach chain $chains {
+        set i [dict get $chain index]
+        set stage [last_stage $i [dict get $chain first]]
+        $stage swapMaster [[ord::get_db] findMaster $master]
+      }
+      estimate_parasitics -placement
+      foreach chain $chains {
+        set i [dict get $chain index]
+        dict set state $i $key $master [mean_arrival [dict get $chain sinks]]
+      }
+    }
+  }
+  set ::chain_sizes [list $chain_cell BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL \
+    BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL]
+  set sized [lmap chain $ready {expr {[dict get $state [dict get $chain index] stages] > 0 ? $chain : [continue]}}]
+  try_sizes sized state at_count
+  set extended {}
+  foreach chain $ready {
+    set i [dict get $chain index]
+    set slowest [expr {[dict get $state $i stages] > 0 ? [dict get $state $i at_count $chain_cell] : [dict get $state $i arrival]}]
+    if {$slowest < [dict get $chain wanted] - 3.0} {
+      lappend extended $chain
+    }
+  }
+  if {[llength $extended]} {
+    foreach chain $extended {
+      set i [dict get $chain index]
+      set stage [last_stage $i [dict get $chain first]]
+      if {$stage ne ""} {
+        $stage swapMaster [[ord::get_db] findMaster $chain_cell]
+      }
+    }
+    estimate_parasitics -placement
+    foreach chain $extended {
+      set i [dict get $chain index]
+      set locations [dict get $chain locations]
+      dict set state $i serial [expr {[dict get $state $i serial] + 1}]
+      dict set state $i stages [expr {[dict get $state $i stages] + 1}]
+      lassign [lindex $locations [expr {min([dict get $state $i stages], [llength $locations]) - 1}]] x y
+      insert_buffer -buffer_cell $chain_cell -load_pins [lmap name [dict get $chain names] {sta::find_pin $name}] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name delaybuf_small_${i}_[dict get $state $i serial] -net_name delayed_small_${i}_[dict get $state $i serial]
+    }
+    try_sizes extended state at_more
+  }
+  # choose, per chain, the count and size nearest the wanted arrival
+  set removed 0
+  foreach chain $ready {
+    set i [dict get $chain index]
+    set wanted [dict get $chain wanted]
+    set options {}
+    set more [expr {$chain in $extended}]
+    set count [expr {[dict get $state $i stages] - $more}]
+    if {$count > 0} {
+      dict for {master arrival} [dict get $state $i at_count] {
+        lappend options [list $count $master $arrival]
+      }
+    } elseif {$count == 0} {
+      lappend options [list 0 "" [dict get $state $i arrival]]
+    }
+    if {$more} {
+      dict for {master arrival} [dict get $state $i at_more] {
+        lappend options [list [expr {$count + 1}] $master $arrival]
+      }
+    }
+    set best ""
+    foreach option $options {
+      if {$best eq "" || abs([lindex $option 2] - $wanted) < abs([lindex $best 2] - $wanted)} {
+        set best $option
+      }
+    }
+    lassign $best chosen master arrival
+    if {$more && $chosen == $count} {
+      remove_stage [last_stage $i [dict get $chain first]]
+      dict set state $i stages $count
+      set removed 1
+    }
+    dict set state $i master $master
+  }
+  if {$removed} {
+    estimate_parasitics -placement
+  }
+  foreach chain $ready {
+    set i [dict get $chain index]
+    if {[dict get $state $i stages] > 0} {
+      [last_stage $i [dict get $chain first]] swapMaster [[ord::get_db] findMaster [dict get $state $i master]]
+    }
+  }
+  estimate_parasitics -placement
+  foreach chain $ready {
+    set i [dict get $chain index]
+    dict set state $i arrival [mean_arrival [dict get $chain sinks]]
+  }
+
+  foreach chain $ready {
+    set i [dict get $chain index]
+    set entry [dict get $state $i]
+    set tried [dict get $entry tried]
+    lappend chain_lines [format "cts: chain %d (round %d, %d loads) of %d %s rebuilt behind its first with %d %s, the last %s, its registers at %.1f ps against %.1f ps (tried %s)" \
+      $i $round [llength [dict get $chain names]] [dict get $chain size] [dict get $chain master] [dict get $entry stages] $chain_cell \
+      [expr {[dict get $entry stages] ? [dict get $entry master] : "none"}] \
+      [dict get $entry arrival] [dict get $chain wanted] [join $tried " "]]
+  }
+}
+puts [join $chain_lines "\n"]
+
 # SRAM clock pins
 # Each SRAM gets a clock buffer of its own beside its pin, which keeps the
 # SRAM's load off the tree. The buffer joins, by trial, the net of the SRAM's
@@ -275,7 +621,10 @@ dict for {inst net} $sram_clocks {
   set best ""
   foreach candidate [buffered_nets $net] {
     set driver [$candidate getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    # The small stages of the delay chains are too weak to take an SRAM's
+    # buffer and its wire as well.
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]
+        || [string match delaybuf_small_* [[$driver getInst] getName]]} {
       continue
     }
     [$buffer findITerm A] connect $candidate

@@ -56,11 +56,14 @@ foreach check {slew capacitance} {
 # A partition's output drives its whole top-level wire from inside the
 # partition, and the top's reroute after the ECO moves those wires. In r15 the
 # ECO read 304.7 ps at the first repeater of u_lane2's scan_out[6], under the
-# 320 ps limit of the constraints, buffered only its neighbour scan_out[5]
+# limit of the constraints (320 ps), buffered only its neighbour scan_out[5]
 # (339.1 ps), and the rerouted top read 347.1 ps there. So an output whose
 # loads read more than 85% of the limit gets the same buffer beside its pin as
-# one over the limit. Only partitions count, not SRAMs.
-set pin_slew_margin [expr {0.85 * 320.0}]
+# one over the limit. Only partitions count, not SRAMs. The limit is the
+# top's constraints' design-wide transition limit.
+if {$level eq "top"} {
+  set pin_slew_margin [expr {0.85 * [constraint_figure {set_max_transition} "transition limit"]}]
+}
 proc partition_outputs_near_limit {block limit} {
   set found {}
   foreach inst [$block getInsts] {

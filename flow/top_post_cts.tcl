@@ -308,7 +308,8 @@ foreach inst [$block getInsts] {
     lappend partition_clock_pins [sta::find_pin [$inst getName]/core_clk]
   }
 }
-set_clock_uncertainty -setup [expr {27 + 30}] $partition_clock_pins
+set setup_uncertainty [constraint_figure {set_clock_uncertainty -setup} "setup uncertainty"]
+set_clock_uncertainty -setup [expr {$setup_uncertainty + 30}] $partition_clock_pins
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
 report_checks -path_delay max -through [get_pins -of_objects [get_cells -quiet u_lane*]] -format end -group_path_count 5
 
