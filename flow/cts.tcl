@@ -69,7 +69,8 @@ puts "cts: $swapped clock gates take the SLVT cell"
 # read-data gate drove 160 registers over 140 by 196 um, and the tree
 # builder's leaves ended up to 130 um from their registers (303.8 ps of clock
 # slew).
-proc gate_sinks {net} {
+# the input pins on a net
+proc net_loads {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -91,7 +92,7 @@ if {$level eq "top"} {
     set groups {}
     set xs {}
     set ys {}
-    foreach iterm [gate_sinks $gclk] {
+    foreach iterm [net_loads $gclk] {
       lassign [[$iterm getInst] getLocation] x y
       dict lappend groups [list [expr {$x / $square}] [expr {$y / $square}]] $iterm
       lappend xs $x
@@ -105,7 +106,7 @@ if {$level eq "top"} {
     if {$span <= 1.2 * $square || [dict size $groups] < 2} {
       continue
     }
-    set count [llength [gate_sinks $gclk]]
+    set count [llength [net_loads $gclk]]
     set copy 0
     dict for {key iterms} $groups {
       set x 0
@@ -246,15 +247,6 @@ set chain_cell BUFx2_ASAP7_75t_SL
 proc is_chain_buffer {inst} {
   return [string match delaybuf_* [$inst getName]]
 }
-proc input_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
 proc mean_arrival {names} {
   return [mean_of [lmap name $names {pin_arrival [sta::find_pin $name]}]]
 }
@@ -267,13 +259,13 @@ foreach inst [$block getInsts] {
   }
   set driver [[[$inst findITerm A] getNet] getFirstOutput]
   if {$driver ne "NULL" && [is_chain_buffer [$driver getInst]] \
-      && [llength [input_loads [[[$driver getInst] findITerm Y] getNet]]] == 1} {
+      && [llength [net_loads [[[$driver getInst] findITerm Y] getNet]]] == 1} {
     continue
   }
   set chain [list $inst]
   set tail $inst
   while {1} {
-    set loads [input_loads [[$tail findITerm Y] getNet]]
+    set loads [net_loads [[$tail findITerm Y] getNet]]
     if {[llength $loads] != 1 || ![is_chain_buffer [[lindex $loads 0] getInst]]} {
       break
     }
@@ -332,7 +324,7 @@ proc last_stage {index iterm} {
 proc remove_stage {inst} {
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
-  foreach iterm [input_loads $output] {
+  foreach iterm [net_loads $output] {
     $iterm disconnect
     $iterm connect $input
   }
@@ -371,7 +363,7 @@ while {[llength $pending]} {
   foreach chain $ready {
     set insts [dict get $chain insts]
     set input [[[dict get $chain head] findITerm Y] getNet]
-    foreach iterm [input_loads [[[lindex $insts end] findITerm Y] getNet]] {
+    foreach iterm [net_loads [[[lindex $insts end] findITerm Y] getNet]] {
       $iterm disconnect
       $iterm connect $input
     }
