@@ -578,6 +578,28 @@ One row per run that reached a stage worth recording. WNS and TNS are setup figu
      - 0
      -
      -
+   * - r18_tree_small_delay_chains
+     - 966372a
+     - lane
+     - delay chains of small stages; final database (no sign-off run), 0.245 mW under no gate against 0.454
+     - +17.3
+     - 0
+     - +4.9
+     - 0
+     - 0
+     -
+     -
+   * - r18_tree_small_delay_chains
+     - 966372a
+     - hub
+     - delay chains of small stages; global route (0.748 mW under no gate at the tree stage against 1.288), detailed route to its last passes
+     - -4.0
+     - -5.2
+     - +6.3
+     - 0
+     -
+     -
+     -
 
 Stage times of the closing runs
 -------------------------------
@@ -611,4 +633,10 @@ Wall time of each level's detailed route and of its whole reroute after the ECO,
      - 109 min
      - stopped
      - stopped at 06:13, beside r18
+   * - r18_tree_small_delay_chains
+     - after 1.1
+     - lane
+     - 32 min
+     - 29 min
+     - beside r17
 
