@@ -152,6 +152,8 @@ The lane ran on through every later stage of the flow (detailed route 1,902 s, t
 
 So the routed lane keeps 0.209 mW of the 0.242 mW that the tree stage showed, 0.84 mW for the four lanes.
 
+``signoff run signoff/bert_lane.toml`` on this final database (its own ``--out``): SIGNOFF PASS, 29 passed, setup +2.1 ps at SS, hold +9.4 ps at FF, power 27.358 mW (release 1.1: +1.4 ps, +3.5 ps, 27.624 mW), and its record check passed against ``runs/signoff.csv``. The lane's PHY setup margin stays thin: the capture registers of the PHY inputs keep 4.5 to 10.5 ps of setup in the ECO, which limits the hold cells there.
+
 The hub's detailed route of r18 ran at the end of the session and ended in its last passes with 3 markers; its ECO, whole reroute and later stages were not run.
 
 Projected idle power
