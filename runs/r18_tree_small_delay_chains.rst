@@ -154,12 +154,12 @@ So the routed lane keeps 0.209 mW of the 0.242 mW that the tree stage showed, 0.
 
 ``signoff run signoff/bert_lane.toml`` on this final database (its own ``--out``): SIGNOFF PASS, 29 passed, setup +2.1 ps at SS, hold +9.4 ps at FF, power 27.358 mW (release 1.1: +1.4 ps, +3.5 ps, 27.624 mW), and its record check passed against ``runs/signoff.csv``. The lane's PHY setup margin stays thin: the capture registers of the PHY inputs keep 4.5 to 10.5 ps of setup in the ECO, which limits the hold cells there.
 
-The hub's detailed route of r18 ran at the end of the session and ended in its last passes with 3 markers; its ECO, whole reroute and later stages were not run.
+The hub's detailed route took 7,970 s (133 minutes, beside the lane's later stages, the lane's sign-off run and r17) and ended with 0 markers. On its extraction the flow read setup -2.6 ps at SS (TNS -4.6 ps) and hold +2.6 ps at FF, registers at SS 351.9 ps on the mean with 47.7 ps of skew (r17's routed hub: -1.2 ps, -1.1 ps, 348.7 ps, 44.8 ps), and the clock buffers and gates under no gate drew 0.742 mW at TT against 1.278 mW on r17's routed hub. The ECO and the whole reroute, which repair setup and hold, were not run on it in the flow.
 
 Projected idle power
 --------------------
 
-From r16's figures (5.44 mW idle, 32.04 mW full load), with the lanes' saving on their final databases (0.84 mW) and the hub's at the tree stage (0.54 mW), x is about 1.38 mW, and idle power about (5.44 - 1.38) / (32.04 - 1.38) = 13.2% of full load; with the gated chains' saving also taken out of full load (about 0.85 mW at the tree stage), about 13.6%. This is a projection from parts of the design, not a run of ``make idle-power``, and the top's tree is release 1.1's in it.
+From r16's figures (5.44 mW idle, 32.04 mW full load), with the lanes' saving on their final databases (0.84 mW) and the hub's on its routed database (0.54 mW), x is about 1.37 mW, and idle power about (5.44 - 1.37) / (32.04 - 1.37) = 13.3% of full load; with the gated chains' saving also taken out of full load (about 0.85 mW at the tree stage), about 13.7%. This is a projection from parts of the design, not a run of ``make idle-power``, and the top's tree is release 1.1's in it.
 
 Not run
 -------
@@ -175,3 +175,4 @@ Noticed
 - The tree builder builds a tree of BUFx16f for each gate's registers (853 BUFx16f and 126 BUFx12f under gates in the hub, 310 and 20 in the lane): no idle power, but most of the clock network's power at full load.
 - The lane's five free registers (the input valid registers) hang on a tree of four BUFx16f, and the hub's thirteen on nine BUFx8 leaf buffers: about 0.1 mW in each level under no gate that a smaller tree would save.
 - The kept first buffer of each chain is 13 uW a chain under no gate (4 in the lane, 17 in the hub).
+- A stage's hash names its input files by path, so the same build folder reached as ``build`` instead of by its full path reran every stage. One such make call, made to stream the lane's GDS, reran the lane's stages up to its detailed route before it was stopped; the lane's trim, ECO, reroute and final databases, and the figures above, are from before it, and the GDS was then streamed by the Makefile's own command.
