@@ -32,7 +32,7 @@ Every level is signed off: the lane, the hub and the top read SIGNOFF PASS in ru
 
 ## Release 1.1
 
-Release 1.1 is the tree of commit 6a77607 (tag `v1.1`), which run r16 built (`runs/r16_closing_clean_checkout.rst`). The commits after it up to the release notes (cf41390, cad4b60 and the one that adds this section) change only records, documents, pictures and the figure in the reason of the idle-power row of `signoff/pending`, and no input of a flow stage. Run r16 was one `make -j3 signoff` from a clean clone into an empty build folder, at 8 threads per OpenROAD run, in 4 hours 18 minutes; it built commit 0192917, and the Makefile's sign-off rules (235ca76) and the pending list (6a77607) were brought into the clone before the sign-off runs read them. The partitions' databases equal r15's byte for byte.
+Release 1.1 is the tree of commit 6a77607, which run r16 built (`runs/r16_closing_clean_checkout.rst`). The commits after it up to the release notes (cf41390, cad4b60 and the one that adds this section) change only records, documents, pictures and the figure in the reason of the idle-power row of `signoff/pending`, and no input of a flow stage. Run r16 was one `make -j3 signoff` from a clean clone into an empty build folder, at 8 threads per OpenROAD run, in 4 hours 18 minutes; it built commit 0192917, and the Makefile's sign-off rules (235ca76) and the pending list (6a77607) were brought into the clone before the sign-off runs read them. The partitions' databases equal r15's byte for byte.
 
 | level | `make signoff` | `signoff run --release` | main figures |
 |---|---|---|---|
@@ -46,7 +46,7 @@ The partitions' timing views read up to 43.6 ps more setup slack and 61.3 ps mor
 
 `runs/signoff.csv` holds the figures of run r12, against which every level's record check passed in r16. It was not renewed from r16, whose build folder was on a machine that has since been replaced. A repeat build of release 1.1 on the present machine (run r17, `runs/r17_release_1_1_repeat.rst`) gave the lane SIGNOFF PASS with r16's figures and the stage times in the run table, and was stopped in the hub's whole reroute, so the file was not renewed from it either; the next closing run renews it.
 
-Release 1.0, commit ebe5ba6 (tag `v1.0`), built by run r13 (`runs/r13_closing_release.rst`), was signed off at no level: every level read SIGNOFF OPEN, on hold at the lane and the hub, routing, slew and clock slew at the top, flat timing and idle power.
+Release 1.0, commit ebe5ba6, built by run r13 (`runs/r13_closing_release.rst`), was signed off at no level: every level read SIGNOFF OPEN, on hold at the lane and the hub, routing, slew and clock slew at the top, flat timing and idle power.
 
 ## After release 1.1
 
