@@ -50,7 +50,7 @@ Release 1.0, commit ebe5ba6, built by run r13 (`runs/r13_closing_release.rst`), 
 
 ## After release 1.1
 
-Main has moved on from release 1.1 at the tree stage, and is not signed off: every level builds the tree builder's delay chains again behind their first buffer of small SLVT stages, to the arrival of the registers below them (run r18, `runs/r18_tree_small_delay_chains.rst`). On the lane's final database the clock buffers and gates under no gate draw 0.245 mW at TT against 0.454 mW in release 1.1, and the lane reads SIGNOFF PASS (setup +2.1 ps, hold +9.4 ps); on the hub's routed database 0.742 mW against 1.278 mW. From r16's figures this projects idle power at about 13.3 to 13.7% of full load against 15%; `make idle-power` has not been run on this flow, since r18 did not take the hub past its detailed route or the top past release 1.1's tree. The next closing run, one `make signoff` from a clean checkout, measures it. The ECO and the top's setup repair read the transition limit and the setup uncertainty from the constraints, and `make LEVEL-clock-power STAGE=NAME` reports the clock network by part.
+Main has moved on from release 1.1 at the tree stage, and is not signed off: every level builds the tree builder's delay chains again behind their first buffer of small SLVT stages, to the arrival of the registers below them (run r18, `runs/r18_tree_small_delay_chains.rst`). On the lane's final database the clock buffers and gates under no gate draw 0.245 mW at TT against 0.454 mW in release 1.1, and the lane reads SIGNOFF PASS (setup +2.1 ps, hold +9.4 ps); on the hub's routed database 0.742 mW against 1.278 mW. From r16's figures this projects idle power at about 13.3 to 13.7% of full load against 15%; `make idle-power` has not been run on this flow, since r18 did not take the hub past its detailed route and did not build the top. The next closing run, one `make signoff` from a clean checkout, measures it. The ECO and the top's setup repair read the transition limit and the setup uncertainty from the constraints, and `make LEVEL-clock-power STAGE=NAME` reports the clock network by part.
 
 ## RTL freeze
 
