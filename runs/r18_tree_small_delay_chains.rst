@@ -156,7 +156,7 @@ So the routed lane keeps 0.209 mW of the 0.242 mW that the tree stage showed, 0.
 
 The hub's detailed route took 7,970 s (133 minutes, beside the lane's later stages, the lane's sign-off run and r17) and ended with 0 markers. On its extraction the flow read setup -2.6 ps at SS (TNS -4.6 ps) and hold +2.6 ps at FF, registers at SS 351.9 ps on the mean with 47.7 ps of skew (r17's routed hub: -1.2 ps, -1.1 ps, 348.7 ps, 44.8 ps), and the clock buffers and gates under no gate drew 0.742 mW at TT against 1.278 mW on r17's routed hub. The ECO and the whole reroute, which repair setup and hold, were not run on it in the flow.
 
-A preview of the hub's ECO was started by hand on this routed database with the ECO routing its own nets (``ECO_REROUTE=0``, the way the flow ran before the whole reroute), to see the hub's hold before the next closing run. The ECO upsized two drivers for slew, put 94 delay cells or SLVT hold buffers on hold endpoints in six rounds (the register port's ``wdata_q`` and ``addr_q`` registers keep 17 to 19 ps of setup, too little for a delay cell), and routed 5,579 nets with their neighbours while 17,922 held their wires: 48 minutes, ending with 28 markers. Its second round, 2,229 nets at the markers, was still running when the session ended, so the preview gave no final database and no sign-off figure. For the closing run this says that the hub's ECO routed incrementally does not end clean, so the whole reroute stays.
+A preview of the hub's ECO was started by hand on this routed database with the ECO routing its own nets (``ECO_REROUTE=0``, the way the flow ran before the whole reroute), to see the hub's hold before the next closing run. The ECO upsized two drivers for slew, put 95 delay cells or SLVT hold buffers on hold endpoints in six rounds (the register port's ``wdata_q`` and ``addr_q`` registers keep 17 to 19 ps of setup, too little for a delay cell), and routed 5,579 nets with their neighbours while 17,922 held their wires, in about 50 minutes, ending with 28 markers. Its second round, 2,229 nets at the markers, was still running when the session ended, so the preview gave no final database and no sign-off figure. For the closing run this says that the hub's ECO routed incrementally does not end clean, so the whole reroute stays.
 
 Projected idle power
 --------------------
