@@ -84,7 +84,7 @@ proc role_of {name} {
     {^sram_clock_} { return "SRAM clock buffers" }
     {^(partition_clock_driver|u_\w+_clock)} { return "partition trunk" }
     {_delay_[0-9]+$} { return "partition trunk" }
-    {^(wire|clkbuf|clone|split|rebuffer)} { return "clock net repair" }
+    {^(wire|clkbuf|clone|split|rebuffer|load_slew)} { return "clock net repair" }
     default { return "" }
   }
 }
