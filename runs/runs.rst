@@ -600,6 +600,39 @@ One row per run that reached a stage worth recording. WNS and TNS are setup figu
      -
      -
      -
+   * - r19_closing_small_delay_chains
+     - de6414e
+     - lane
+     - closing run, ``make -j3 signoff`` from a clean clone; final database equal to r18's, SIGNOFF PASS (setup +2.1, hold +9.4 in sign-off)
+     - +17.3
+     - 0
+     - +4.9
+     - 0
+     - 0
+     -
+     -
+   * - r19_closing_small_delay_chains
+     - de6414e
+     - hub
+     - closing run; final database, SIGNOFF FAIL (setup -6.7 on two ``timebase`` inputs, slew 320.8 ps against 320, record item against r12's power); hold +8.8 in sign-off
+     - -4.7
+     - -5.8
+     - +8.8
+     - 0
+     - 0
+     -
+     -
+   * - r19_closing_small_delay_chains
+     - de6414e
+     - top
+     - closing run; final database, SIGNOFF FAIL (port registers 59.9 ps from their mean against 44.4, hub level FAIL); idle power 12.75% of full load, flat timing FAIL on the top's insertion (363.6 ps)
+     - +38.9
+     - 0
+     - +19.2
+     - 0
+     - 0
+     -
+     -
 
 Stage times of the closing runs
 -------------------------------
@@ -639,4 +672,9 @@ Wall time of each level's detailed route and of its whole reroute after the ECO,
      - 32 min
      - 29 min
      - beside r17
-
+   * - r19_closing_small_delay_chains
+     - after 1.1
+     - every level
+     - lane 31 min, hub 122 min, top 30 min
+     - lane 32 min, hub 106 min, top 23 min
+     - 5 h 42 min, ``make -j3 signoff``, with a 4-thread preview of the top beside it

@@ -50,7 +50,11 @@ Release 1.0, commit ebe5ba6, built by run r13 (`runs/r13_closing_release.rst`), 
 
 ## After release 1.1
 
-Main has moved on from release 1.1 at the tree stage, and is not signed off: every level builds the tree builder's delay chains again behind their first buffer of small SLVT stages, to the arrival of the registers below them (run r18, `runs/r18_tree_small_delay_chains.rst`). On the lane's final database the clock buffers and gates under no gate draw 0.245 mW at TT against 0.454 mW in release 1.1, and the lane reads SIGNOFF PASS (setup +2.1 ps, hold +9.4 ps); on the hub's routed database 0.742 mW against 1.278 mW. From r16's figures this projects idle power at about 13.3 to 13.7% of full load against 15%; `make idle-power` has not been run on this flow, since r18 did not take the hub past its detailed route and did not build the top. The next closing run, one `make signoff` from a clean checkout, measures it. The ECO and the top's setup repair read the transition limit and the setup uncertainty from the constraints, and `make LEVEL-clock-power STAGE=NAME` reports the clock network by part.
+Main has moved on from release 1.1 at the tree stage, and is not signed off: every level builds the tree builder's delay chains again behind their first buffer of small SLVT stages, to the arrival of the registers below them (run r18, `runs/r18_tree_small_delay_chains.rst`). Its closing run, r19 (`runs/r19_closing_small_delay_chains.rst`), one `make -j3 signoff` from a clean clone of de6414e into an empty build folder in 5 hours 42 minutes, measured idle power at 12.75% of full load (3.853 of 30.218 mW, `make idle-power`), against 15% and release 1.1's 17.0%. The clock buffers under no gate fell from 1.734 to 0.903 mW in the four lanes, from 1.175 to 0.634 mW in the hub and from 1.077 to 0.873 mW in the top.
+
+It is not a release. The lane reads SIGNOFF PASS (setup +2.1 ps, hold +9.4 ps). The hub reads SIGNOFF FAIL: setup -6.7 ps at SS on two `timebase` inputs into the deskew's word time, two pins 0.1 and 0.8 ps over the 320 ps slew limit, and the record item against the r12 power figure of `runs/signoff.csv`; its hold rose from +0.2 to +8.8 ps. The top reads SIGNOFF FAIL: five of its `core_clk` port registers, behind the top's longest rebuilt chain, sit up to 59.9 ps before their mean at SS against 44.4 ps, and flat timing reads the top's port registers 363.6 ps after the partition clock pins against 350 +- 10 ps. The record gives the causes as far as the figures show them and the next steps. Release 1.1 stays the release, and the idle-power row of `signoff/pending` stays open with release 1.1's figure.
+
+`make LEVEL-clock-power STAGE=NAME` reports the clock network by part on any stage's database. The ECO and the top's setup repair read the transition limit and the setup uncertainty from the constraints.
 
 ## RTL freeze
 
