@@ -26,9 +26,13 @@ export CLOCK_INSERTION := 350
 BALANCE_ROUNDS := 5
 
 # Routes repeat exactly only at a fixed thread count, so each level has its own.
+# The hub's detailed route and whole reroute are the longest path of a build
+# (122 and 106 min at 8 threads in r19, with the machine's other cores idle
+# once the lane is done), and the top runs after the partitions, so both take
+# 14 of the 15 cores; the lane keeps the 8 at which it signed off.
 threads_lane := 8
-threads_hub := 8
-threads_top := 8
+threads_hub := 14
+threads_top := 14
 
 design_lane := bert_lane
 design_hub := bert_hub

@@ -290,6 +290,17 @@ foreach inst [$block getInsts] {
     locations [lmap member [lrange $chain 1 end] {$member getLocation}]]
 }
 
+# The top keeps the tree builder's chains. In r19 the top's chain 6, rebuilt
+# of eight small stages, fed a register branch whose 130 um net the tree
+# stage's estimate read 53 ps later than the routed database did, and sign-off
+# read five port registers up to 59.9 ps before their mean against 44.4 ps.
+# The top's chains drew 0.249 mW under no gate at the tree stage, so idle
+# power stays under its limit with them.
+if {$level eq "top"} {
+  puts "cts: the top keeps its [llength $chains] delay chains of the tree builder"
+  set chains {}
+}
+
 # a chain is ready once no buffer of an unbuilt chain lies above it
 proc chain_ready {chain unbuilt} {
   set inst [dict get $chain head]

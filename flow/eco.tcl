@@ -12,6 +12,20 @@ foreach corner $corners {
   read_spef -corner $corner $::env(IN_SPEF)
 }
 
+# slew margin
+# The whole reroute after the ECO moves the repaired nets and their
+# neighbours: in r19 sign-off read two of the hub's pins at 320.1 and 320.8 ps
+# against the 320 ps limit, which the ECO had read under it. So the ECO finds
+# and repairs slew against a limit 3% under the one that the timer applies
+# (the libraries' in a partition, the constraints' at the top), and gives the
+# timer its own limit back before the hold repair and the reports.
+set slew_limit [sta::max_slew_check_limit]
+if {!([string is double -strict $slew_limit] && $slew_limit > 50.0 && $slew_limit < 1000.0)} {
+  error "eco: the timer gives no slew limit in ps ($slew_limit)"
+}
+set_max_transition [expr {0.97 * $slew_limit}] [current_design]
+puts [format "eco: slew repaired against %.1f ps, 3%% under the limit of %.1f ps" [expr {0.97 * $slew_limit}] $slew_limit]
+
 # insertion delay on the routed database
 # The tree stage adds delay stages at the clock pin until its estimate puts the
 # port registers within 10 ps of the common target, but the lane's routed
@@ -159,6 +173,7 @@ if {[lsearch -glob $violations "insertion delay*"] >= 0} {
     $port_mean $stages $target]
   # The port budgets count from the mean arrival, which has moved.
   read_constraints
+  set_max_transition [expr {0.97 * $slew_limit}] [current_design]
   dict for {corner slacks} [slack_summary] {
     if {[lindex $slacks 0] < 0.0 && "setup at $corner" ni $violations} {
       lappend violations "setup at $corner"
@@ -291,6 +306,7 @@ if {$level eq "top"} {
     buffer_beside_pin $inst $iterm $loads $driver [format "at %.1f ps, within the slew margin" $worst]
   }
 }
+set_max_transition $slew_limit [current_design]
 if {[lsearch -glob $violations "setup at *"] >= 0} {
   repair_timing -setup -setup_margin 5 -max_buffer_percent 2
 }
@@ -308,11 +324,20 @@ repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 10
 # reports): on the lane's PHY registers, whose clock arrives up to 45 ps after
 # the mean at FF, only the buffer's ratio fits the hold need into the 17 to
 # 23 ps of setup slack that their input budget leaves.
-proc delay_cell {setup} {
-  if {$setup >= 90.0} {
+#
+# Those delays hold for a sharp edge at the endpoint. Behind a long wire the
+# cell's own delay grows with the slew at its input: on r19's routed hub a
+# BUFx2 in SLVT at u_deskew.word_time[9]_reg/D, whose input slew is 73.6 ps at
+# SS, took 30.7 ps of setup slack (33.0 to 2.3 ps, read on the routed
+# database with the buffer inserted), and the ECO's BUFx2 delay cells on the
+# timebase inputs left them at -5.9 ps (sign-off -6.7 ps). So every ps of slew
+# over 20 ps asks for half a ps more setup slack.
+proc delay_cell {setup slew} {
+  set extra [expr {max(0.0, $slew - 20.0) / 2.0}]
+  if {$setup >= 90.0 + $extra} {
     return HB2xp67_ASAP7_75t_R
   }
-  if {$setup >= 20.0} {
+  if {$setup >= 20.0 + $extra} {
     return BUFx2_ASAP7_75t_SL
   }
   return ""
@@ -370,7 +395,7 @@ for {set round 1} {$round <= 6} {incr round} {
       continue
     }
     set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
-    set cell [delay_cell $setup]
+    set cell [delay_cell $setup [get_property $pin slew_max]]
     if {$cell ne ""} {
       lappend endpoints [get_full_name $pin] $cell
     } else {
