@@ -51,6 +51,8 @@ proc pass_through {} {
   exit
 }
 
+set stage_delay 17.0
+
 # partition leaves
 set leaves {}
 foreach inst [$block getInsts] {
@@ -62,7 +64,91 @@ foreach inst [$block getInsts] {
 }
 set arrivals [pin_arrivals $leaves]
 report_pins routed $arrivals
-if {[spread_of $arrivals] <= ($round < $last ? 5.0 : 2.0)} {
+
+# the top's port registers on the routed database
+# The tree builder balances the top's ungated register subtree (the net
+# core_clk_regs and what it drives) against the gated subtrees on its own
+# estimates. On r19's routed top the port registers under it stood 60 to 80
+# ps before those of the gated subtrees (hub_trigger_reg at 490.2 ps against a
+# mean of 549.2 ps, reset synchronizers at 467.6 ps), and the same subtree was
+# 65 ps early on a global-route trial with the tree builder's chains kept, so
+# the tree stage's estimates cannot place it. And flat timing read the top's
+# port registers 363.6 ps after the partition clock pins against 350 +- 10
+# ps. So each round but the last measures both on the extraction: the
+# subtree takes delay stages in front of its first buffer by its shortfall
+# against the other port registers' mean less 5 ps, and the partition pins'
+# target rises so that the port registers, with that shift, stand at the
+# common insertion after the pins' mean. A stage adds about 17 ps here too.
+proc clock_parent {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return [list "" ""]
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$driver eq ""} {
+    return [list [get_full_name $net] ""]
+  }
+  set input [sta::find_pin [get_full_name [get_cells -of_objects $driver]]/A]
+  return [list [get_full_name $net] $input]
+}
+proc under_net {pin name} {
+  for {set depth 0} {$depth < 64 && $pin ne ""} {incr depth} {
+    lassign [clock_parent $pin] net pin
+    if {$net eq $name} {
+      return 1
+    }
+  }
+  return 0
+}
+proc mean_of_list {values} {
+  return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
+}
+set regs_stages 0
+set pin_floor ""
+set regs_loads {}
+if {$round < $last && [$block findNet core_clk_regs] ne "NULL"} {
+  set inside {}
+  set outside {}
+  set core_pins {}
+  dict for {pin by_corner} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    dict set core_pins [get_full_name $pin] 1
+  }
+  foreach name [port_registers] {
+    if {![dict exists $core_pins $name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {[under_net $pin core_clk_regs]} {
+      lappend inside [pin_arrival $pin]
+    } else {
+      lappend outside [pin_arrival $pin]
+    }
+  }
+  set port_mean [mean_of_list [concat $inside $outside]]
+  set insertion [expr {$port_mean - [mean_of_list $arrivals]}]
+  puts [format "balance: round %s: core_clk port registers %.1f ps after the partition clock pins' mean; %d under core_clk_regs at %.1f ps, %d others at %.1f ps" \
+    $round $insertion [llength $inside] [mean_of_list $inside] [llength $outside] [mean_of_list $outside]]
+  if {[llength $inside] && [llength $outside]} {
+    set shortfall [expr {[mean_of_list $outside] - 5.0 - [mean_of_list $inside]}]
+    if {$shortfall > 10.0} {
+      set regs_stages [expr {min(4, max(1, int(round($shortfall / $stage_delay))))}]
+      foreach iterm [[$block findNet core_clk_regs] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend regs_loads [sta::find_pin [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+          lassign [[$iterm getInst] getLocation] regs_x regs_y
+        }
+      }
+      set port_mean [expr {$port_mean + $stage_delay * $regs_stages * [llength $inside] / double([llength $inside] + [llength $outside])}]
+    }
+  }
+  set wanted_pins [expr {$port_mean - $::env(CLOCK_INSERTION)}]
+  if {$wanted_pins - [mean_of_list $arrivals] > 3.0} {
+    set pin_floor $wanted_pins
+  }
+  puts [format "balance: round %s: core_clk_regs takes %d delay stages; partition pins wanted at %s" $round $regs_stages \
+    [expr {$pin_floor eq "" ? "no later arrival" : [format "%.1f ps or later" $pin_floor]}]]
+}
+if {[spread_of $arrivals] <= ($round < $last ? 5.0 : 2.0) && !$regs_stages && $pin_floor eq ""} {
   puts "balance: round $round: nothing to do, the routed database passes unchanged"
   pass_through
 }
@@ -101,7 +187,6 @@ global_route -start_incremental
 # round takes the target arrival at which the pins, each with the number of
 # new stages and the point of its reach nearest the target, spread least;
 # ties go to fewer stages, then to the earlier target.
-set stage_delay 17.0
 proc reach {arrival staged stages} {
   set base [expr {$arrival + $::stage_delay * $stages}]
   if {$staged || $stages > 0} {
@@ -112,6 +197,10 @@ proc reach {arrival staged stages} {
 if {$round < $last} {
   set earliest [expr {[tcl::mathfunc::min {*}$arrivals] - 3.0}]
   set latest [expr {[tcl::mathfunc::max {*}$arrivals] + 40.0}]
+  if {$pin_floor ne ""} {
+    set earliest [expr {max($earliest, $pin_floor)}]
+    set latest [expr {max($latest, $pin_floor + 40.0)}]
+  }
   set best ""
   for {set target $earliest} {$target <= $latest} {set target [expr {$target + 0.25}]} {
     set points {}
@@ -148,7 +237,12 @@ if {$round < $last} {
     }
     puts [format "balance: round $round: %s takes %d delay stages for %.1f ps" [$leaf getName] $stages [expr {$target - $arrival}]]
   }
-  if {!$total} {
+  for {set stage 1} {$stage <= $regs_stages} {incr stage} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $regs_loads \
+      -location [list [expr {double($regs_x) / $dbu}] [expr {double($regs_y) / $dbu}]] \
+      -buffer_name core_clk_regs_delay_${round}_$stage -net_name core_clk_regs_delayed_${round}_$stage
+  }
+  if {!$total && !$regs_stages} {
     puts "balance: round $round: no pin takes a delay stage, the routed database passes unchanged"
     pass_through
   }
