@@ -633,11 +633,44 @@ One row per run that reached a stage worth recording. WNS and TNS are setup figu
      - 0
      -
      -
+   * - r20_closing_port_register_balance
+     - 7557109, 967b236
+     - lane
+     - closing run, ``make -j3 signoff`` from a clean clone; final database equal to r19's, SIGNOFF PASS, also with ``--release``
+     - +17.3
+     - 0
+     - +4.9
+     - 0
+     - 0
+     -
+     -
+   * - r20_closing_port_register_balance
+     - 7557109, 967b236
+     - hub
+     - closing run; final database, SIGNOFF PASS with its record renewed (setup +4.3, hold +9.0 in sign-off)
+     - +5.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     -
+     -
+   * - r20_closing_port_register_balance
+     - 7557109, 967b236
+     - top
+     - closing run; final database, SIGNOFF FAIL on ``levels`` only (setup +17.1, hold +9.4, port registers 20.6 ps from their mean in sign-off); flat timing FAIL at func SS (-3.8 ps, top into lane 2)
+     - +28.5
+     - 0
+     - +2.9
+     - 0
+     - 0
+     -
+     -
 
 Stage times of the closing runs
 -------------------------------
 
-Wall time of each level's detailed route and of its whole reroute after the ECO, with the whole build, so that the length of a closing run can be planned. Each OpenROAD run uses the level's pinned 8 threads, and ``make -j3`` runs the lane and the hub side by side. The times of r17 were taken with other runs beside it on the same 15 cores, so they are longer than a machine to itself gives.
+Wall time of each level's detailed route and of its whole reroute after the ECO, with the whole build, so that the length of a closing run can be planned. Each OpenROAD run uses the level's pinned thread count (8 for every level up to r19; from r20 14 for the hub and the top), and ``make -j3`` runs the lane and the hub side by side. The times of r17 were taken with other runs beside it on the same 15 cores, so they are longer than a machine to itself gives.
 
 .. list-table::
    :header-rows: 1
@@ -678,3 +711,9 @@ Wall time of each level's detailed route and of its whole reroute after the ECO,
      - lane 31 min, hub 122 min, top 30 min
      - lane 32 min, hub 106 min, top 23 min
      - 5 h 42 min, ``make -j3 signoff``, with a 4-thread preview of the top beside it
+   * - r20_closing_port_register_balance
+     - after 1.1
+     - every level; hub and top at 14 threads
+     - lane 32 min, hub 91 min, top 24 min
+     - lane 28 min, hub 80 min, top 25 min
+     - 4 h 44 min to the top's sign-off (15:37 to 20:21), ``make -j3 signoff``, with previews and a CI run beside it

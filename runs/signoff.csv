@@ -1,32 +1,32 @@
 name,figure,value
 bert_hub,bench_error_to_trigger_cycles,4
 bert_hub,bench_symbols_per_kcycle,4000
-bert_hub,cell_area_um2,3862.31
+bert_hub,cell_area_um2,3858.82
 bert_hub,core_area_um2,8209.12
 bert_hub,die_area_um2,8339.76
 bert_hub,excepted_endpoints,0
 bert_hub,exceptions,2
-bert_hub,hold_slack_ns,-0.001445
+bert_hub,hold_slack_ns,0.008995
 bert_hub,period_ns,0.888889
-bert_hub,power_mw,12.2217
-bert_hub,setup_slack_ns,0.005431
+bert_hub,power_mw,11.6527
+bert_hub,setup_slack_ns,0.004268
 bert_hub,synth_cells,15315
 bert_hub,timed_endpoints,22656
-bert_hub,wire_length_um,173663
+bert_hub,wire_length_um,173724
 bert_lane,bench_error_to_trigger_cycles,4
 bert_lane,bench_symbols_per_kcycle,4000
-bert_lane,cell_area_um2,2729.17
+bert_lane,cell_area_um2,2719.64
 bert_lane,core_area_um2,9498.23
 bert_lane,die_area_um2,9603.85
 bert_lane,excepted_endpoints,0
 bert_lane,exceptions,2
-bert_lane,hold_slack_ns,-0.005802
+bert_lane,hold_slack_ns,0.009442
 bert_lane,period_ns,0.888889
-bert_lane,power_mw,27.6162
-bert_lane,setup_slack_ns,0.001354
+bert_lane,power_mw,27.3577
+bert_lane,setup_slack_ns,0.0021
 bert_lane,synth_cells,16492
 bert_lane,timed_endpoints,12012
-bert_lane,wire_length_um,128425
+bert_lane,wire_length_um,128494
 bert_top,bench_error_to_trigger_cycles,4
 bert_top,bench_symbols_per_kcycle,4000
 bert_top,cell_area_um2,1718.66
