@@ -3,12 +3,12 @@ r20: closing run with the routed balance of the top's port registers
 
 Run r20 is the second closing run of the small delay chains of run r18, after r19 (``runs/r19_closing_small_delay_chains.rst``) failed at the hub and the top. A clean clone of commit 7557109 was built into an empty build folder with one command, ``make -j3 signoff``, started at 15:37 UTC. At 17:08 commit 967b236, which changes only ``flow/top_balance.tcl``, was brought into the clone (``git pull --ff-only``); the top's balance stage is the only stage that reads that file, and it started after 19:00, so every stage ran as a clean run of 967b236 would run it. The Makefile pins 8 threads for the lane and, from this run on, 14 for the hub and the top.
 
-Result: the three levels' own builds sign off, but the run is not a release. The lane reads SIGNOFF PASS; the hub reads SIGNOFF PASS once ``runs/signoff.csv`` holds this run's figures (its only failed item in the run was the record against r12's power); the top fails only on ``levels``, which reads the hub's first report. Flat timing fails at SS on a register bus path and a reset path from the top into lane 2 (setup -3.8 ps), which the partitions' views pass by 29.5 and 30.8 ps. Release 1.1 stays the release. This is the second of the three attempts that the job allows (r18 and r19 were the first).
+Result: every level reads SIGNOFF PASS, but the run is not a release. The lane reads SIGNOFF PASS; the hub reads SIGNOFF PASS once ``runs/signoff.csv`` holds this run's figures (its only failed item in ``make signoff`` was the record against r12's power); the top failed in ``make signoff`` only on ``levels``, which read the hub's first report, and reads SIGNOFF PASS, 30 passed, on a run after the hub's renewal. Flat timing fails at SS on a register bus path and a reset path from the top into lane 2 (setup -3.8 ps), which the partitions' views pass by 29.5 and 30.8 ps. Release 1.1 stays the release. This is the second of the three attempts that the job allows (r18 and r19 were the first).
 
 Changes against r19
 -------------------
 
-Each change was previewed by hand on r19's databases before it went into the run.
+Each change was tried by hand on r19's databases: the ECO's before the run started, the top's tree and balance while the run built the partitions. A CI run (``.ci/run`` on a clean clone, empty home) passed on 7557109 and on af2cd03, the commit of this record's first version.
 
 - The hub's ECO (``flow/eco.tcl``). The hold rounds put a BUFx2 SLVT delay cell on any hold endpoint with 20 ps of setup slack, taking about 16 ps at SS. On the ``timebase`` inputs into ``u_deskew.word_time`` the cell stands at the end of a 10 to 12 fF wire: inserted on r19's routed hub at ``u_deskew.word_time[9]_reg/D``, whose slew is 73.6 ps at SS, it took 30.7 ps (setup 33.0 to 2.3 ps; hold 15.5 to 31.0 ps). A delay cell now asks for half a ps more setup slack for each ps of the endpoint's slew over 20 ps. On r19's routed hub the ECO then ends at +3.8 ps at SS against -5.9 ps. The ECO also repairs slew against a limit 3% under the timer's (310.4 ps): it upsized 7 drivers for 11 pins against 2, among them ``_16690_`` and ``_16764_``, which drive the two pins that sign-off read at 320.8 and 320.1 ps in r19.
 - The top keeps the tree builder's delay chains (``flow/cts.tcl``). This was the next step that r19's record proposed. A global route of the top's tree with the chains kept (r19's placed top and partition views) then read the same spread as r19: the port registers 88.8 ps from the mean of the registers against 89.7 ps. The chains were not the cause, and the change stays in this run only because the run had started with it; it costs idle power (see Power).
@@ -31,7 +31,7 @@ Verdicts
      - SIGNOFF FAIL in ``make signoff``: only ``record`` (power 11.653 mW against r12's 12.222 mW, within 0.244); SIGNOFF PASS, 28 passed, in the ``--record`` run that renewed its rows of ``runs/signoff.csv``, and SIGNOFF PASS, 29 passed, with ``--release``
      - setup +4.3 ps at SS, hold +9.0 ps at FF, IR drop 0.54%, port registers 24.1 ps from their mean, 0 routing markers, mutants 96.7% (100% in control logic). The two ``timebase`` paths of r19 meet, and no pin is over the slew limit
    * - ``bert_top``
-     - SIGNOFF FAIL, 29 passed; failed: ``levels`` (the hub's report of ``make signoff`` says FAIL)
+     - SIGNOFF FAIL in ``make signoff``, 29 passed; failed: ``levels`` (the hub's report of ``make signoff`` says FAIL); SIGNOFF PASS, 30 passed, run again after the hub's record renewal
      - setup +17.1 ps at SS, hold +9.4 ps at FF, IR drop 1.88%; ``core_clk`` port registers 20.6 ps from their mean at SS against 44.4 ps (r19: 59.9 ps), worst clock pin 18.7 ps at TT, worst slew 286.8 ps; record 17 of 17 within 2% of r12's figures; mutants 93.3% (85% in control logic), 0 routing markers
    * - ``make flat-timing``
      - FAIL, func SS
@@ -68,13 +68,13 @@ Round by round on the run's routed top (SS)::
 Record and release runs
 -----------------------
 
-``runs/signoff.csv`` was renewed for ``bert_lane`` and ``bert_hub`` with ``signoff run ... --record`` on this run's build (both SIGNOFF PASS, the record item not applicable while it writes); the top's rows stay r12's, against which the top's record item passed (17 of 17). ``signoff run signoff/bert_lane.toml --release`` reads SIGNOFF PASS. ``signoff run signoff/bert_hub.toml --release`` reads SIGNOFF PASS, 29 passed, with its record item against the renewed rows. The summary of ``make signoff`` did not read the hub's report, since the hub's sign-off was being run again into its own folder at that moment (after the record renewal, so that the top's ``levels`` check reads it); it read the lane SIGNOFF PASS and the top SIGNOFF FAIL, and failed on flat timing in any case. @@TOP_AGAIN@@
+``runs/signoff.csv`` was renewed for ``bert_lane`` and ``bert_hub`` with ``signoff run ... --record`` on this run's build (both SIGNOFF PASS, the record item not applicable while it writes); the top's rows stay r12's, against which the top's record item passed (17 of 17). ``signoff run signoff/bert_lane.toml --release`` reads SIGNOFF PASS. ``signoff run signoff/bert_hub.toml --release`` reads SIGNOFF PASS, 29 passed, with its record item against the renewed rows. The summary of ``make signoff`` did not read the hub's report, since the hub's sign-off was being run again into its own folder at that moment (after the record renewal, so that the top's ``levels`` check reads it); it read the lane SIGNOFF PASS and the top SIGNOFF FAIL, and failed on flat timing in any case. Then the hub's sign-off ran again into its own folder (SIGNOFF PASS, 29 passed) and the top's after it: ``bert_top`` reads SIGNOFF PASS, 30 passed, with the figures above.
 
 Not run
 -------
 
 - A fix of the flat-timing failure: the run's figures came after 20:00, and a fix changes the top's ECO or final stage, which every level's final stage reads.
-- ``--release`` of the top, ``make handoff-figures`` and ``make pictures``: there is no release, and the documents keep release 1.1's figures and pictures.
+- ``make handoff-figures`` and ``make pictures``: there is no release, and the documents keep release 1.1's figures and pictures. A ``--release`` run of the top was started at 20:55, after this record was written; its verdict is not recorded here.
 
 Next steps
 ----------

@@ -658,7 +658,7 @@ One row per run that reached a stage worth recording. WNS and TNS are setup figu
    * - r20_closing_port_register_balance
      - 7557109, 967b236
      - top
-     - closing run; final database, SIGNOFF FAIL on ``levels`` only (setup +17.1, hold +9.4, port registers 20.6 ps from their mean in sign-off); flat timing FAIL at func SS (-3.8 ps, top into lane 2)
+     - closing run; final database, SIGNOFF PASS after the hub's record renewal (``levels`` only failed before it; setup +17.1, hold +9.4, port registers 20.6 ps from their mean in sign-off); flat timing FAIL at func SS (-3.8 ps, top into lane 2)
      - +28.5
      - 0
      - +2.9
