@@ -3,7 +3,7 @@ r20: closing run with the routed balance of the top's port registers
 
 Run r20 is the second closing run of the small delay chains of run r18, after r19 (``runs/r19_closing_small_delay_chains.rst``) failed at the hub and the top. A clean clone of commit 7557109 was built into an empty build folder with one command, ``make -j3 signoff``, started at 15:37 UTC. At 17:08 commit 967b236, which changes only ``flow/top_balance.tcl``, was brought into the clone (``git pull --ff-only``); the top's balance stage is the only stage that reads that file, and it started after 19:00, so every stage ran as a clean run of 967b236 would run it. The Makefile pins 8 threads for the lane and, from this run on, 14 for the hub and the top.
 
-Result: every level reads SIGNOFF PASS, but the run is not a release. The lane reads SIGNOFF PASS; the hub reads SIGNOFF PASS once ``runs/signoff.csv`` holds this run's figures (its only failed item in ``make signoff`` was the record against r12's power); the top failed in ``make signoff`` only on ``levels``, which read the hub's first report, and reads SIGNOFF PASS, 30 passed, on a run after the hub's renewal. Flat timing fails at SS on a register bus path and a reset path from the top into lane 2 (setup -3.8 ps), which the partitions' views pass by 29.5 and 30.8 ps. Release 1.1 stays the release. This is the second of the three attempts that the job allows (r18 and r19 were the first).
+Result: every level reads SIGNOFF PASS, but the run is not a release. The lane reads SIGNOFF PASS; the hub reads SIGNOFF PASS once ``runs/signoff.csv`` holds this run's figures (its only failed item in ``make signoff`` was the record against r12's power); the top failed in ``make signoff`` only on ``levels``, which read the hub's first report, and reads SIGNOFF PASS, 30 passed, on a run after the hub's renewal, also with ``--release``. Flat timing fails at SS on a register bus path and a reset path from the top into lane 2 (setup -3.8 ps), which the partitions' views pass by 29.5 and 30.8 ps. Release 1.1 stays the release. This is the second of the three attempts that the job allows (r18 and r19 were the first).
 
 Changes against r19
 -------------------
@@ -31,7 +31,7 @@ Verdicts
      - SIGNOFF FAIL in ``make signoff``: only ``record`` (power 11.653 mW against r12's 12.222 mW, within 0.244); SIGNOFF PASS, 28 passed, in the ``--record`` run that renewed its rows of ``runs/signoff.csv``, and SIGNOFF PASS, 29 passed, with ``--release``
      - setup +4.3 ps at SS, hold +9.0 ps at FF, IR drop 0.54%, port registers 24.1 ps from their mean, 0 routing markers, mutants 96.7% (100% in control logic). The two ``timebase`` paths of r19 meet, and no pin is over the slew limit
    * - ``bert_top``
-     - SIGNOFF FAIL in ``make signoff``, 29 passed; failed: ``levels`` (the hub's report of ``make signoff`` says FAIL); SIGNOFF PASS, 30 passed, run again after the hub's record renewal
+     - SIGNOFF FAIL in ``make signoff``, 29 passed; failed: ``levels`` (the hub's report of ``make signoff`` says FAIL); SIGNOFF PASS, 30 passed, run again after the hub's record renewal, and SIGNOFF PASS, 30 passed, with ``--release``
      - setup +17.1 ps at SS, hold +9.4 ps at FF, IR drop 1.88%; ``core_clk`` port registers 20.6 ps from their mean at SS against 44.4 ps (r19: 59.9 ps), worst clock pin 18.7 ps at TT, worst slew 286.8 ps; record 17 of 17 within 2% of r12's figures; mutants 93.3% (85% in control logic), 0 routing markers
    * - ``make flat-timing``
      - FAIL, func SS
@@ -74,7 +74,7 @@ Not run
 -------
 
 - A fix of the flat-timing failure: the run's figures came after 20:00, and a fix changes the top's ECO or final stage, which every level's final stage reads.
-- ``make handoff-figures`` and ``make pictures``: there is no release, and the documents keep release 1.1's figures and pictures. A ``--release`` run of the top was started at 20:55, after this record was written; its verdict is not recorded here.
+- ``make handoff-figures`` and ``make pictures``: there is no release, and the documents keep release 1.1's figures and pictures.
 
 Next steps
 ----------

@@ -54,7 +54,7 @@ Main has moved on from release 1.1 at the tree stage, and is not signed off: eve
 
 It is not a release. The lane reads SIGNOFF PASS (setup +2.1 ps, hold +9.4 ps). The hub reads SIGNOFF FAIL: setup -6.7 ps at SS on two `timebase` inputs into the deskew's word time, two pins 0.1 and 0.8 ps over the 320 ps slew limit, and the record item against the r12 power figure of `runs/signoff.csv`; its hold rose from +0.2 to +8.8 ps. The top reads SIGNOFF FAIL: five of its `core_clk` port registers, behind the top's longest rebuilt chain, sit up to 59.9 ps before their mean at SS against 44.4 ps, and flat timing reads the top's port registers 363.6 ps after the partition clock pins against 350 +- 10 ps. The record gives the causes as far as the figures show them and the next steps. Release 1.1 stays the release, and the idle-power row of `signoff/pending` stays open with release 1.1's figure.
 
-The second closing run, r20 (`runs/r20_closing_port_register_balance.rst`), built a clean clone of 7557109 with one `make -j3 signoff`, with 967b236 brought in before the top's balance stage, the only stage that reads the file it changes. Its fixes: the ECO asks a delay cell for more setup slack behind a slow edge and repairs slew 3% under the limit; the top's balance stage measures the top's port registers on the extraction, gives the ungated register subtree delay stages and raises the partition pins so that the port registers stand 350 ps after them; the hub and the top route at 14 threads (the hub's route 91 min against 122, with the same database). The lane reads SIGNOFF PASS, also with `--release`; the hub reads SIGNOFF PASS once `runs/signoff.csv` holds r20's figures (setup +4.3 ps, hold +9.0 ps); the top reads SIGNOFF PASS on a run after that renewal (setup +17.1 ps, hold +9.4 ps, port registers 20.6 ps from their mean against 44.4); in `make signoff` itself it failed only on `levels`, which read the hub's report before the renewal. Idle power stays under the limit: 13.34% of full load (4.054 of 30.401 mW, `make idle-power`), 0.2 mW over r19 with the top's chains of the tree builder kept. Flat timing fails at SS by 3.8 ps on a register bus path and a reset path from the top into lane 2, which the partitions' views pass by about 30 ps, so r20 is not a release either; release 1.1 stays the release. `runs/signoff.csv` holds r20's figures for the lane and the hub, and r12's for the top.
+The second closing run, r20 (`runs/r20_closing_port_register_balance.rst`), built a clean clone of 7557109 with one `make -j3 signoff`, with 967b236 brought in before the top's balance stage, the only stage that reads the file it changes. Its fixes: the ECO asks a delay cell for more setup slack behind a slow edge and repairs slew 3% under the limit; the top's balance stage measures the top's port registers on the extraction, gives the ungated register subtree delay stages and raises the partition pins so that the port registers stand 350 ps after them; the hub and the top route at 14 threads (the hub's route 91 min against 122, with the same database). The lane reads SIGNOFF PASS, also with `--release`; the hub reads SIGNOFF PASS once `runs/signoff.csv` holds r20's figures (setup +4.3 ps, hold +9.0 ps); the top reads SIGNOFF PASS on a run after that renewal, also with `--release` (setup +17.1 ps, hold +9.4 ps, port registers 20.6 ps from their mean against 44.4); in `make signoff` itself it failed only on `levels`, which read the hub's report before the renewal. Idle power stays under the limit: 13.34% of full load (4.054 of 30.401 mW, `make idle-power`), 0.2 mW over r19 with the top's chains of the tree builder kept. Flat timing fails at SS by 3.8 ps on a register bus path and a reset path from the top into lane 2, which the partitions' views pass by about 30 ps, so r20 is not a release either; release 1.1 stays the release. `runs/signoff.csv` holds r20's figures for the lane and the hub, and r12's for the top.
 
 `make LEVEL-clock-power STAGE=NAME` reports the clock network by part on any stage's database. The ECO and the top's setup repair read the transition limit and the setup uncertainty from the constraints.
 
