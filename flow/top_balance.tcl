@@ -148,7 +148,49 @@ if {$round < $last && [$block findNet core_clk_regs] ne "NULL"} {
   puts [format "balance: round %s: core_clk_regs takes %d delay stages; partition pins wanted at %s" $round $regs_stages \
     [expr {$pin_floor eq "" ? "no later arrival" : [format "%.1f ps or later" $pin_floor]}]]
 }
-if {[spread_of $arrivals] <= ($round < $last ? 5.0 : 2.0) && !$regs_stages && $pin_floor eq ""} {
+# paths into the partitions
+# The partitions' timing views leave out the 5% derate on the partitions' own
+# clock and input paths and the slew at their input pins. In r20 flat timing
+# read the register bus and the reset from the top into lane 2 at -3.8 ps at
+# SS (reg_wdata[30]_reg and core_reset_reg into u_lane2), where the views gave
+# +29.5 and +30.8 ps, 33.3 and 34.6 ps apart. The tree stage repairs these
+# paths with 30 ps more uncertainty, but this stage's delay stages in front of
+# the top's register subtree then launch them later: the last round's input
+# read them at 28.7 and 29.8 ps on the views. So the last round, on the round
+# before's extraction, repairs setup once more with 45 ps more setup
+# uncertainty at the partition clock pins, 35 ps for the views' optimism and
+# 10 ps for the whole reroute still to come (from the last round to the final
+# stage these two paths moved by +2.2 and +1.2 ps in r20). The later stages
+# and sign-off read the constraints as they are.
+set partition_margin 45.0
+set partition_clock_pins [lmap {leaf pin} $leaves {set pin}]
+set partition_inputs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && ![string match fakeram* [[$inst getMaster] getName]]} {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      lappend partition_inputs $pin
+    }
+  }
+}
+proc partition_input_slack {inputs} {
+  set path [lindex [find_timing_paths -path_delay max -to $inputs -group_path_count 1 -endpoint_path_count 1] 0]
+  if {$path eq ""} {
+    error "balance: no timed path into the partitions"
+  }
+  return [list [get_full_name [$path pin]] [get_property $path slack]]
+}
+set partition_repair 0
+if {$round == $last} {
+  set setup_uncertainty [constraint_figure {set_clock_uncertainty -setup} "setup uncertainty"]
+  set_clock_uncertainty -setup [expr {$setup_uncertainty + $partition_margin}] $partition_clock_pins
+  lassign [partition_input_slack $partition_inputs] worst_pin worst_slack
+  puts [format "balance: round %s: paths into the partitions at %.1f ps with %.0f ps more uncertainty (%s)" \
+    $round $worst_slack $partition_margin $worst_pin]
+  set partition_repair [expr {$worst_slack < 0.0}]
+  set_clock_uncertainty -setup $setup_uncertainty $partition_clock_pins
+}
+
+if {[spread_of $arrivals] <= ($round < $last ? 5.0 : 2.0) && !$regs_stages && $pin_floor eq "" && !$partition_repair} {
   puts "balance: round $round: nothing to do, the routed database passes unchanged"
   pass_through
 }
@@ -301,6 +343,15 @@ if {$round == $last} {
     }
   }
   report_pins resized [pin_arrivals $leaves]
+
+  if {$partition_repair} {
+    set_clock_uncertainty -setup [expr {$setup_uncertainty + $partition_margin}] $partition_clock_pins
+    repair_timing -setup -setup_margin 0 -skip_buffer_removal
+    lassign [partition_input_slack $partition_inputs] worst_pin worst_slack
+    puts [format "balance: round %s: paths into the partitions repaired to %.1f ps with %.0f ps more uncertainty (%s)" \
+      $round $worst_slack $partition_margin $worst_pin]
+    set_clock_uncertainty -setup $setup_uncertainty $partition_clock_pins
+  }
 }
 
 # legalize new and resized cells
@@ -327,9 +378,24 @@ dict for {name pins} $after {
     set rerouted [free_nets $block [list $name] $rerouted]
   }
 }
-foreach {leaf pin} $leaves {
-  if {[dict get $masters [$leaf getName]] ne [[$leaf getMaster] getName]} {
-    set names [list [[[$leaf findITerm A] getNet] getName] [[[$leaf findITerm Y] getNet] getName]]
+# Resized cells (the leaves, and the setup repair's cells) keep their pins'
+# names and places, so their nets are found by their masters. A cell that
+# changed only its threshold voltage keeps its pins' shapes (the kit's LEF
+# views of one cell in R, L and SL differ only in the implant layer), and its
+# nets keep their wires.
+proc footprint {master} {
+  return [regsub {_ASAP7_75t_(R|L|SL)$} $master {}]
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [footprint [dict get $masters $name]] ne [footprint [[$inst getMaster] getName]]} {
+    set names {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend names [$net getName]
+      }
+    }
     set rerouted [free_nets $block $names $rerouted]
   }
 }
