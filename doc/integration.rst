@@ -65,7 +65,7 @@ The views leave out:
 * slew and capacitance limits on the partitions' pins, which the top's SDC covers with its own 320 ps transition limit.
 * SRAM timing beyond a typical view. The SRAM masters have a typical Liberty view only, derated by 10% at every corner, so every figure on a path through an SRAM, inside the views too, is an estimate.
 
-The worst slack of each interface, flat and on the views, and the views' largest optimism are in the Flat timing part of the Hand-off figures section, from the run named there. The top's tree step repairs setup into the partitions with 30 ps more uncertainty for this reason. The partition boundaries are judged by flat timing, and the views serve for the top's own paths.
+The worst slack of each interface, flat and on the views, and the views' largest optimism are in the Flat timing part of the Hand-off figures section, from the run named there. The top's tree step repairs setup into the partitions with 30 ps more uncertainty for this reason, and the last round of its balance stage repairs them again on the routed database's extraction with 45 ps more, since the balance stage moves the launching registers' clock (in run r20 flat timing read the register bus and the reset into lane 2 at -3.8 ps where the views read about +30 ps). The partition boundaries are judged by flat timing, and the views serve for the top's own paths.
 
 Hand-off figures
 ----------------

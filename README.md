@@ -91,9 +91,9 @@ The test command is `make test`. It runs the reference model's tests, the sign-o
 | `make LEVEL-clock-power STAGE=NAME` | power of the level's clock network by part (root and trunk, delay chains, leaf buffers, dummy loads, gates), under a gate or not, at TT on the database of stage NAME (`cts` by default), with that stage's extraction where it has one |
 | `make flat-timing`, `make idle-power`, `make vt-share`, `make check-floorplan-LEVEL` | flat timing across the levels, idle against full-load power, the SLVT share and the floorplan targets |
 
-Each stage writes a database in `build/LEVEL/` and reruns only when the content of its inputs changes. The thread count of every OpenROAD run is pinned for each level in the Makefile (8 at every level), since routes repeat exactly only at a fixed count.
+Each stage writes a database in `build/LEVEL/` and reruns only when the content of its inputs changes. The thread count of every OpenROAD run is pinned for each level in the Makefile (8 for the lane, 14 for the hub and the top), since routes repeat exactly only at a fixed count.
 
-At the tree stage every level builds the tree builder's delay chains again behind their first buffer, of small SLVT stages, to the arrival that the registers below them had, since the chains of BUFx16f under no clock gate drew most of the idle power (`runs/r18_tree_small_delay_chains.rst`). After the top's clock tree, its clock leaf buffers that stand far from their registers move to them, with delay stages that keep their arrival, and M7 is blocked over a 1 um band along the partitions' M6 pins, so that the top reaches every partition pin in its own layer from outside. After detailed routing the lane's delay chains above late port registers are trimmed on the extracted clock (`trim`). The top's partition clock pins are balanced in five sessions that route only the changed nets (`balance`): the first four put delay stages between each leaf buffer and its partition pin, as many as the target arrival at which the pins would spread least needs, and the last resizes those stages on the extraction. The ECO stage then repairs the routed database: it adds delay stages at a partition's clock pin while its port registers sit more than 5 ps before the 350 ps target, upsizes drivers over the slew limit, puts a buffer beside each partition output at the top whose loads read over 85% of the 320 ps limit, and repairs setup and hold, with 25 ps of hold kept on paths from the inputs. A whole detailed route from the guides follows at every level (`reroute`), so the ECO routes nothing itself, and the final stage gives cells on paths with under 5 ps of setup the SLVT flavour, which needs no new wire. A balance round whose route leaves markers is dropped; the stage prints it, the file `build/top/balance_dropped` names it, and `make signoff` prints it at its end.
+At the tree stage every level builds the tree builder's delay chains again behind their first buffer, of small SLVT stages, to the arrival that the registers below them had, since the chains of BUFx16f under no clock gate drew most of the idle power (`runs/r18_tree_small_delay_chains.rst`). After the top's clock tree, its clock leaf buffers that stand far from their registers move to them, with delay stages that keep their arrival, and M7 is blocked over a 1 um band along the partitions' M6 pins, so that the top reaches every partition pin in its own layer from outside. After detailed routing the lane's delay chains above late port registers are trimmed on the extracted clock (`trim`). The top's partition clock pins are balanced in five sessions that route only the changed nets (`balance`): the first four put delay stages between each leaf buffer and its partition pin, as many as the target arrival at which the pins would spread least needs, and the last resizes those stages on the extraction and repairs setup on the paths into the partitions with 45 ps more uncertainty at their clock pins, since the partitions' timing views read those paths about 35 ps better than flat timing does. The ECO stage then repairs the routed database: it adds delay stages at a partition's clock pin while its port registers sit more than 5 ps before the 350 ps target, upsizes drivers over the slew limit, puts a buffer beside each partition output at the top whose loads read over 85% of the 320 ps limit, and repairs setup and hold, with 25 ps of hold kept on paths from the inputs. A whole detailed route from the guides follows at every level (`reroute`), so the ECO routes nothing itself, and the final stage gives cells on paths with under 5 ps of setup the SLVT flavour, which needs no new wire. A balance round whose route leaves markers is dropped; the stage prints it, the file `build/top/balance_dropped` names it, and `make signoff` prints it at its end.
 
 No constraint file sets a transition limit on clock paths alone. The top's design-wide 320 ps limit also covers its clock pins, and the sign-off command's electrical check measures it there, so the project has no clock-slew script of its own.
 
