@@ -292,9 +292,12 @@ $(BUILD)/$(1)/views/$(design_$(1)).lef: $(BUILD)/$(1)/views/$(design_$(1))_SS.li
 # Power of the clock network by part at TT on the database of one stage
 # (STAGE, cts by default), with that stage's extraction where it has one:
 # the figure by which a change to the tree is judged before detailed routing.
+# The top's stages read the partitions' SS and FF views only, so this report
+# adds their TT views.
 $(1)-clock-power:
 	@mkdir -p $(BUILD)/$(1)/clock_power_$(STAGE)
 	env CORNERS="SS TT" IN_DB=$(BUILD)/$(1)/$(STAGE).odb IN_SPEF=$$(wildcard $(BUILD)/$(1)/$(STAGE).spef) $$($(1)_env) \
+	  PARTITION_LIBS="$(filter %.lib,$(views_$(1))) $(patsubst %_SS.lib,%_TT.lib,$(filter %_SS.lib,$(views_$(1))))" \
 	  THREADS=2 OUT_DIR=$(BUILD)/$(1)/clock_power_$(STAGE) $(openroad) -log $(BUILD)/$(1)/clock_power_$(STAGE)/clock_power.log flow/clock_power.tcl
 	@grep "^CLOCKPOWER\|registers mean" $(BUILD)/$(1)/clock_power_$(STAGE)/clock_power.log
 endef
