@@ -150,6 +150,143 @@ The target is set by the hub, whose clock pin is at the middle of its 195 um nor
 
 The lane reaches the target with delay buffers in its trunk. Lowering the target would need a shorter hub trunk, which the clock pin's place does not allow. Each partition's run reports its measured insertion delay, and the flat timing run checks the arrivals against each other.
 
+Clock network power
+-------------------
+
+The clock network of each level by part, as ``make LEVEL-clock-power STAGE=final`` reports it on run r21's final databases with their extraction, at TT with every clock net toggling at its clock's rate, so that a gate counts as open. The lane's rows are for one lane. Under no gate, the tree's delay chains are small SLVT stages in the partitions; the top keeps the tree builder's chains of BUFx16f (0.458 mW), which a later run can rebuild as in the partitions. The idle power by level and part, from the idle window of ``make idle-power``, is in the Power part of the Hand-off figures section.
+
+.. list-table:: Clock network power by part at TT, each clock edge toggling, run r21 (mW; one lane)
+   :header-rows: 1
+
+   * - level
+     - part
+     - under a gate
+     - under no gate
+   * - lane
+     - SRAM clock buffers
+     - 0.054 (5 cells)
+     - -
+   * - lane
+     - clock gates
+     - 0.178 (73 cells)
+     - 0.019 (6 cells)
+   * - lane
+     - clock input buffers
+     - -
+     - 0.012 (1 cell)
+   * - lane
+     - delay chains
+     - 0.211 (29 cells)
+     - 0.102 (25 cells)
+   * - lane
+     - dummy loads
+     - 0.582 (245 cells)
+     - 0.000 (1 cell)
+   * - lane
+     - leaf buffers
+     - 1.352 (158 cells)
+     - -
+   * - lane
+     - port delay stages
+     - -
+     - 0.007 (4 cells)
+   * - lane
+     - register branches
+     - 0.034 (3 cells)
+     - 0.013 (1 cell)
+   * - lane
+     - root and trunk
+     - 3.333 (330 cells)
+     - 0.091 (6 cells)
+   * - hub
+     - SRAM clock buffers
+     - 0.017 (1 cell)
+     - -
+   * - hub
+     - clock gates
+     - 0.230 (220 cells)
+     - 0.107 (37 cells)
+   * - hub
+     - clock input buffers
+     - -
+     - 0.012 (1 cell)
+   * - hub
+     - delay chains
+     - 0.113 (16 cells)
+     - 0.392 (62 cells)
+   * - hub
+     - dummy loads
+     - 0.140 (342 cells)
+     - 0.004 (2 cells)
+   * - hub
+     - leaf buffers
+     - 0.047 (3 cells)
+     - 0.105 (9 cells)
+   * - hub
+     - port delay stages
+     - -
+     - 0.004 (2 cells)
+   * - hub
+     - register branches
+     - 0.024 (2 cells)
+     - 0.013 (1 cell)
+   * - hub
+     - root and trunk
+     - 2.979 (979 cells)
+     - 0.105 (6 cells)
+   * - top
+     - clock gates
+     - -
+     - 0.113 (72 cells)
+   * - top
+     - clock input buffers
+     - -
+     - 0.013 (2 cells)
+   * - top
+     - clock net repair
+     - -
+     - 0.087 (6 cells)
+   * - top
+     - delay chains
+     - -
+     - 0.458 (35 cells)
+   * - top
+     - dummy loads
+     - 0.068 (134 cells)
+     - 0.016 (4 cells)
+   * - top
+     - leaf buffers
+     - -
+     - 0.214 (17 cells)
+   * - top
+     - partition trunk
+     - -
+     - 0.106 (16 cells)
+   * - top
+     - port delay stages
+     - -
+     - 0.039 (32 cells)
+   * - top
+     - register branches
+     - -
+     - 0.017 (2 cells)
+   * - top
+     - root and trunk
+     - 1.103 (296 cells)
+     - 0.212 (18 cells)
+   * - lane
+     - all clock buffers and gates
+     - 5.744
+     - 0.245
+   * - hub
+     - all clock buffers and gates
+     - 3.549
+     - 0.742
+   * - top
+     - all clock buffers and gates
+     - 1.171
+     - 1.276
+
 Port budgets
 ------------
 

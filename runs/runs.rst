@@ -666,6 +666,39 @@ One row per run that reached a stage worth recording. WNS and TNS are setup figu
      - 0
      -
      -
+   * - r21_closing_partition_input_margin
+     - 8a4a5be, 65d2e16
+     - lane
+     - closing run, release 1.2, ``make -j3 signoff`` from a clean clone; final database equal to r20's, SIGNOFF PASS, also with ``--release``
+     - +17.3
+     - 0
+     - +4.9
+     - 0
+     - 0
+     -
+     -
+   * - r21_closing_partition_input_margin
+     - 8a4a5be, 65d2e16
+     - hub
+     - closing run, release 1.2; final database equal to r20's, SIGNOFF PASS, also with ``--release`` (setup +4.3, hold +9.0 in sign-off)
+     - +5.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     -
+     -
+   * - r21_closing_partition_input_margin
+     - 8a4a5be, 65d2e16
+     - top
+     - closing run, release 1.2; final database, SIGNOFF PASS (setup +17.8, hold +10.4, port registers 21.1 ps from their mean in sign-off); flat timing PASS (setup +14.5 at SS, hold +5.4 at FF); idle power 13.34% of full load
+     - +29.0
+     - 0
+     - +3.8
+     - 0
+     - 0
+     -
+     -
 
 Stage times of the closing runs
 -------------------------------
@@ -717,3 +750,9 @@ Wall time of each level's detailed route and of its whole reroute after the ECO,
      - lane 32 min, hub 91 min, top 24 min
      - lane 28 min, hub 80 min, top 25 min
      - 4 h 44 min to the top's sign-off (15:37 to 20:21), ``make -j3 signoff``, with previews and a CI run beside it
+   * - r21_closing_partition_input_margin
+     - 1.2
+     - every level; hub and top at 14 threads
+     - lane 32 min, hub 85 min, top 15 min
+     - lane 27 min, hub 57 min, top 15 min
+     - 3 h 30 min to the top's sign-off and 3 h 44 min to the end of ``make -j3 signoff`` (21:31 to 01:15), with a 4-thread preview of the top and the lane's and hub's record and release runs beside it

@@ -29,16 +29,16 @@ bert_lane,timed_endpoints,12012
 bert_lane,wire_length_um,128494
 bert_top,bench_error_to_trigger_cycles,4
 bert_top,bench_symbols_per_kcycle,4000
-bert_top,cell_area_um2,1718.66
+bert_top,cell_area_um2,1731.35
 bert_top,core_area_um2,61792.2
 bert_top,die_area_um2,62063.8
 bert_top,excepted_endpoints,16
 bert_top,exceptions,10
-bert_top,hold_slack_ns,0.019625
+bert_top,hold_slack_ns,0.010397
 bert_top,max_delays_ns,0.4
 bert_top,period_ns,0.888889
-bert_top,power_mw,125.9
-bert_top,setup_slack_ns,0.021093
+bert_top,power_mw,124.421
+bert_top,setup_slack_ns,0.017761
 bert_top,synth_cells,5077
 bert_top,timed_endpoints,10082
-bert_top,wire_length_um,181528
+bert_top,wire_length_um,181473

@@ -2,33 +2,47 @@
 
 Tatting-BERT is the four-lane DisplayPort 8b/10b compliance and bit-error-rate analyzer of a protocol analyzer ASIC, built in ASAP7 at 1.125 GHz. Each lane takes one 10-bit symbol per cycle from the PHY elastic buffer, finds symbol alignment blind, decodes 8b/10b with running disparity, runs PRBS7/9/15/23/31, DP-scrambler, D10.2 and 80-bit custom checkers until one locks, and counts errors in 48-bit counters with a burst-length histogram. The hub deskews the lanes, stripes a 64-bit four-lane capture word per cycle across a ring of sixteen SRAMs and timestamps error bursts into an event log. The top holds the AXI4-Lite register port, the AXI4-Stream readout, the timebase and the trigger pins. The design has three levels: the lane partition (placed four times), the hub partition and the top.
 
-![top level after routing, run r16](doc/images/top_small.png)
+![top level after routing, run r21](doc/images/top_small.png)
 
-Every level is signed off: the lane, the hub and the top read SIGNOFF PASS in run r16, one `make signoff` from a clean checkout into an empty build folder (`runs/r16_closing_clean_checkout.rst`), and each level also with `--release`. That build is release 1.1. Flat timing across the levels meets setup and hold in both modes with the partition clock pins within 1.4 ps. One own target is missed: idle power, at 17.0% of full load against 15%, after three attempts. The figures below name the run of the run table (`runs/runs.rst`) that made them.
+Every level is signed off and every target of the specification is met: the lane, the hub and the top read SIGNOFF PASS in run r21, one `make signoff` from a clean checkout into an empty build folder (`runs/r21_closing_partition_input_margin.rst`), and each level also with `--release`. That build is release 1.2. Flat timing across the levels meets setup and hold in both modes with the partition clock pins within 2.1 ps at SS, and idle power is 13.34% of full load against 15%. The figures below name the run of the run table (`runs/runs.rst`) that made them.
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, lane | 1.125 GHz, SS 0.63 V 100 C, hold at FF | SIGNOFF PASS: setup +1.4 ps at SS, hold +3.5 ps at FF, 0 routing markers | r16 |
-| core clock, hub | as above | SIGNOFF PASS: setup +6.4 ps at SS, hold +0.2 ps at FF, 0 routing markers | r16 |
-| core clock, top | as above | SIGNOFF PASS: setup +16.7 ps at SS, hold +17.1 ps at FF, 0 routing markers, every clock pin under 60 ps at TT (worst 20.9 ps), every pin under the 320 ps slew limit at SS (worst 281.6 ps) | r16 |
-| setup and hold with extracted parasitics, flat | met at SS and FF, both modes | met: setup +12.3 ps at SS (register bus to lane 2), hold +6.4 ps at FF, on the final netlists of every level | `make flat-timing`, r16 |
-| clock insertion at port registers | one common target, 350 ps | in flat timing the lanes reach their port registers 344.1 to 344.9 ps and the hub 344.9 ps after their pins, and the top's port registers sit 345.1 ps after the pins' mean; the pins lie within 1.4 ps at SS against 5 | `make flat-timing`, r16 |
-| port registers from their mean | 44 ps (5% of the period) | 15.8 ps lane, 22.7 ps hub on the final routes; the top's clocks check passes it | r16 |
+| core clock, lane | 1.125 GHz, SS 0.63 V 100 C, hold at FF | SIGNOFF PASS: setup +2.1 ps at SS, hold +9.4 ps at FF, 0 routing markers | r21 |
+| core clock, hub | as above | SIGNOFF PASS: setup +4.3 ps at SS, hold +9.0 ps at FF, 0 routing markers | r21 |
+| core clock, top | as above | SIGNOFF PASS: setup +17.8 ps at SS, hold +10.4 ps at FF, 0 routing markers, every clock pin under 60 ps at TT (worst 18.5 ps), every pin under the 320 ps slew limit at SS (worst 287.3 ps) | r21 |
+| setup and hold with extracted parasitics, flat | met at SS and FF, both modes | met: setup +14.5 ps at SS (reset into lane 2), hold +5.4 ps at FF, on the final netlists of every level | `make flat-timing`, r21 |
+| clock insertion at port registers | one common target, 350 ps | in flat timing the lanes reach their port registers 346.3 to 347.1 ps and the hub 347.2 ps after their pins, and the top's port registers sit 343.1 ps after the pins' mean; the pins lie within 2.1 ps at SS against 5 | `make flat-timing`, r21 |
+| port registers from their mean | 44 ps (5% of the period) | 18.8 ps lane, 24.1 ps hub, 21.1 ps top at SS in sign-off | r21 |
 | readout throughput | 4,000 symbols per 1,000 cycles | 4,000 | bench `test=workload` |
 | lane error to `trig_out` | at most 7 cycles | 4 | bench `test=trigger_latency` |
 | bank read latency | at most 8 cycles, identical for every bank | 4, proved for every bank | `make bank-latency` |
 | cells | lane 19,000, hub 19,000, top 9,000 | 16,492, 15,315, 5,077 after synthesis | r11 |
-| SLVT share | at most 35% | 17.7% lane, 14.9% hub, 13.7% top on the final netlists | `make vt-share`, r16 |
-| starting utilization | lane 54%, hub 52% | 58.8% lane and 64.7% hub after routing | r13 |
+| SLVT share | at most 35% | 17.5% lane, 14.9% hub, 13.7% top on the final netlists | `make vt-share`, r21 |
+| starting utilization | lane 54%, hub 52% | 58.7% lane and 64.7% hub after routing | r21 |
 | outline | about 1.3:1 | 288.4 x 215.2 um, 1.34:1 | `make check-floorplan-top`, r11 |
 | channels between partitions | at most 12 um | 6.0 um, margins 10.0 um | `make check-floorplan-top` |
 | scan chains | at most 250 flops | 172 lane, 219 hub, 161 top; every chain of every level flushes on its final netlist (16, 24 and 100 chains, the top's with the partitions' chains brought to its ports) | r02, r11, `make scan-shift-LEVEL` |
-| static IR drop | 1% in each partition, 2% at the top | 0.31% lane, 0.53% hub, 1.90% top in sign-off, the top on the bump sites over its M9 straps | r16 |
-| idle standard-cell power | at most 15% of full load | missed: 17.0% (5.44 of 32.04 mW) on the final netlists with extracted parasitics | `make idle-power`, r16 |
-| bench coverage | 90% of lines and branches | 100% of lines at every level; 99.0% of branches at the lane (311 of 314), 100% at the hub, 99.0% at the top | sign-off, r16 |
-| mutants caught | 85%, and 70% in control logic | 93.3% and 90% at the top, 93.3% and 95% at the lane, 96.7% and 100% at the hub; the survivors (lane 15, 26 and 96, hub 30, top 9, 28, 102 and 106) are those of r12, and `runs/mutant_tests.rst` gives for each why no test through the ports catches it (hub 95 is caught by the bench of the hub's register port) | sign-off, r16 |
+| static IR drop | 1% in each partition, 2% at the top | 0.31% lane, 0.54% hub, 1.88% top in sign-off, the top on the bump sites over its M9 straps | r21 |
+| idle standard-cell power | at most 15% of full load | met: 13.34% (4.054 of 30.401 mW) on the final netlists with extracted parasitics | `make idle-power`, r21 |
+| bench coverage | 90% of lines and branches | 100% of lines at every level; 99.0% of branches at the lane (311 of 314), 100% at the hub, 99.0% at the top | sign-off, r21 |
+| mutants caught | 85%, and 70% in control logic | 93.3% and 90% at the top, 93.3% and 95% at the lane, 96.7% and 100% at the hub; the survivors (lane 15, 26 and 96, hub 30, top 9, 28, 102 and 106) are those of r12, and `runs/mutant_tests.rst` gives for each why no test through the ports catches it (hub 95 is caught by the bench of the hub's register port) | sign-off, r21 |
+
+## Release 1.2
+
+Release 1.2 is the tree of commit 4f1cf5b, which run r21 built (`runs/r21_closing_partition_input_margin.rst`). Run r21 was one `make -j3 signoff` from a clean clone of 8a4a5be into an empty build folder, at the Makefile's pinned threads (8 for the lane, 14 for the hub and the top), from 21:31 to 01:15 UTC (3 hours 44 minutes); commit 65d2e16, which changes only `flow/top_balance.tcl`, was brought into the clone at 22:00, before the top's balance stage, the only stage that reads it. The commits between 65d2e16 and 4f1cf5b change only the README, the integration notes and the pending list, which no flow stage reads; 4f1cf5b removes the pending list, whose one row was idle power, which r21 meets. The commits after 4f1cf5b change only the Makefile's clock-power report, which `make signoff` does not run, and the records, `runs/signoff.csv` (written by `--record` on r21's build), the documents and the pictures. The lane's and the hub's final databases equal r20's byte for byte, and the top's equals the preview of the change on r20's databases.
+
+| level | `make signoff` | `signoff run --release` | main figures |
+|---|---|---|---|
+| `bert_lane` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | setup +2.1 ps at SS, hold +9.4 ps at FF, IR drop 0.31% |
+| `bert_hub` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | setup +4.3 ps, hold +9.0 ps, IR drop 0.54% |
+| `bert_top` | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | setup +17.8 ps, hold +10.4 ps, worst slew 287.3 ps at SS, worst clock pin 18.5 ps at TT, mutants 93.3% (90% in control logic) |
+
+Own checks in r21: flat timing PASS in all four sessions (setup +14.5 ps at SS, hold +5.4 ps at FF, partition clock pins within 2.1 ps at SS), view-compare PASS, idle power PASS at 13.34% of full load (4.054 of 30.401 mW against 15%; release 1.1: 17.0%), vt-share, scan shift at every level, reset-xsim and bank-latency PASS. The clock buffers under no gate, which drew 3.99 mW of release 1.1's idle power, are rebuilt as small SLVT delay chains to the arrival that they must give (run r18).
+
+`runs/signoff.csv` holds r21's figures for every level, written by `signoff run ... --record` on r21's build. The lane's and the hub's rows equal those that r20 wrote, since their databases are the same. The lane's and the hub's `--release` runs read the pending list before 4f1cf5b removed it; its row named no check of the sign-off command. The partitions' timing views read up to 51.0 ps more setup slack than flat timing (`make view-compare`), which is why the top repairs its paths into the partitions with a margin (integration notes, section Timing views against flat timing).
 
 ## Release 1.1
 
@@ -48,13 +62,15 @@ The partitions' timing views read up to 43.6 ps more setup slack and 61.3 ps mor
 
 Release 1.0, commit ebe5ba6, built by run r13 (`runs/r13_closing_release.rst`), was signed off at no level: every level read SIGNOFF OPEN, on hold at the lane and the hub, routing, slew and clock slew at the top, flat timing and idle power.
 
-## After release 1.1
+## From release 1.1 to release 1.2
 
-Main has moved on from release 1.1 at the tree stage, and is not signed off: every level builds the tree builder's delay chains again behind their first buffer of small SLVT stages, to the arrival of the registers below them (run r18, `runs/r18_tree_small_delay_chains.rst`). Its closing run, r19 (`runs/r19_closing_small_delay_chains.rst`), one `make -j3 signoff` from a clean clone of de6414e into an empty build folder in 5 hours 42 minutes, measured idle power at 12.75% of full load (3.853 of 30.218 mW, `make idle-power`), against 15% and release 1.1's 17.0%. The clock buffers under no gate fell from 1.734 to 0.903 mW in the four lanes, from 1.175 to 0.634 mW in the hub and from 1.077 to 0.873 mW in the top.
+After release 1.1 the tree stage changed: every level builds the tree builder's delay chains again behind their first buffer of small SLVT stages, to the arrival of the registers below them (run r18, `runs/r18_tree_small_delay_chains.rst`). Its closing run, r19 (`runs/r19_closing_small_delay_chains.rst`), one `make -j3 signoff` from a clean clone of de6414e into an empty build folder in 5 hours 42 minutes, measured idle power at 12.75% of full load (3.853 of 30.218 mW, `make idle-power`), against 15% and release 1.1's 17.0%. The clock buffers under no gate fell from 1.734 to 0.903 mW in the four lanes, from 1.175 to 0.634 mW in the hub and from 1.077 to 0.873 mW in the top.
 
-It is not a release. The lane reads SIGNOFF PASS (setup +2.1 ps, hold +9.4 ps). The hub reads SIGNOFF FAIL: setup -6.7 ps at SS on two `timebase` inputs into the deskew's word time, two pins 0.1 and 0.8 ps over the 320 ps slew limit, and the record item against the r12 power figure of `runs/signoff.csv`; its hold rose from +0.2 to +8.8 ps. The top reads SIGNOFF FAIL: five of its `core_clk` port registers, behind the top's longest rebuilt chain, sit up to 59.9 ps before their mean at SS against 44.4 ps, and flat timing reads the top's port registers 363.6 ps after the partition clock pins against 350 +- 10 ps. The record gives the causes as far as the figures show them and the next steps. Release 1.1 stays the release, and the idle-power row of `signoff/pending` stays open with release 1.1's figure.
+r19 was not a release. The lane read SIGNOFF PASS (setup +2.1 ps, hold +9.4 ps). The hub read SIGNOFF FAIL: setup -6.7 ps at SS on two `timebase` inputs into the deskew's word time, two pins 0.1 and 0.8 ps over the 320 ps slew limit, and the record item against the r12 power figure of `runs/signoff.csv`; its hold rose from +0.2 to +8.8 ps. The top read SIGNOFF FAIL: five of its `core_clk` port registers, behind the top's longest rebuilt chain, sit up to 59.9 ps before their mean at SS against 44.4 ps, and flat timing reads the top's port registers 363.6 ps after the partition clock pins against 350 +- 10 ps. The record gives the causes as far as the figures show them and the next steps. Release 1.1 stayed the release, and the idle-power row of `signoff/pending` stayed open with release 1.1's figure.
 
-The second closing run, r20 (`runs/r20_closing_port_register_balance.rst`), built a clean clone of 7557109 with one `make -j3 signoff`, with 967b236 brought in before the top's balance stage, the only stage that reads the file it changes. Its fixes: the ECO asks a delay cell for more setup slack behind a slow edge and repairs slew 3% under the limit; the top's balance stage measures the top's port registers on the extraction, gives the ungated register subtree delay stages and raises the partition pins so that the port registers stand 350 ps after them; the hub and the top route at 14 threads (the hub's route 91 min against 122, with the same database). The lane reads SIGNOFF PASS, also with `--release`; the hub reads SIGNOFF PASS once `runs/signoff.csv` holds r20's figures (setup +4.3 ps, hold +9.0 ps); the top reads SIGNOFF PASS on a run after that renewal, also with `--release` (setup +17.1 ps, hold +9.4 ps, port registers 20.6 ps from their mean against 44.4); in `make signoff` itself it failed only on `levels`, which read the hub's report before the renewal. Idle power stays under the limit: 13.34% of full load (4.054 of 30.401 mW, `make idle-power`), 0.2 mW over r19 with the top's chains of the tree builder kept. Flat timing fails at SS by 3.8 ps on a register bus path and a reset path from the top into lane 2, which the partitions' views pass by about 30 ps, so r20 is not a release either; release 1.1 stays the release. `runs/signoff.csv` holds r20's figures for the lane and the hub, and r12's for the top.
+The second closing run, r20 (`runs/r20_closing_port_register_balance.rst`), built a clean clone of 7557109 with one `make -j3 signoff`, with 967b236 brought in before the top's balance stage, the only stage that reads the file it changes. Its fixes: the ECO asks a delay cell for more setup slack behind a slow edge and repairs slew 3% under the limit; the top's balance stage measures the top's port registers on the extraction, gives the ungated register subtree delay stages and raises the partition pins so that the port registers stand 350 ps after them; the hub and the top route at 14 threads (the hub's route 91 min against 122, with the same database). The lane reads SIGNOFF PASS, also with `--release`; the hub reads SIGNOFF PASS once `runs/signoff.csv` holds r20's figures (setup +4.3 ps, hold +9.0 ps); the top reads SIGNOFF PASS on a run after that renewal, also with `--release` (setup +17.1 ps, hold +9.4 ps, port registers 20.6 ps from their mean against 44.4); in `make signoff` itself it failed only on `levels`, which read the hub's report before the renewal. Idle power stays under the limit: 13.34% of full load (4.054 of 30.401 mW, `make idle-power`), 0.2 mW over r19 with the top's chains of the tree builder kept. Flat timing fails at SS by 3.8 ps on a register bus path and a reset path from the top into lane 2, which the partitions' views pass by about 30 ps, so r20 was not a release either. `runs/signoff.csv` holds r20's figures for the lane and the hub, and r12's for the top.
+
+The third closing run, r21 (`runs/r21_closing_partition_input_margin.rst`), is release 1.2. Its one change against r20 is in the top's balance stage: the last round reads the paths into the partitions with 45 ps more setup uncertainty at the partition clock pins and repairs those that miss, on the round before's extraction. Two repeaters in SLVT took the register bus and the reset into lane 2 from -3.8 ps to +14.5 ps in flat timing.
 
 `make LEVEL-clock-power STAGE=NAME` reports the clock network by part on any stage's database. The ECO and the top's setup repair read the transition limit and the setup uncertainty from the constraints.
 
