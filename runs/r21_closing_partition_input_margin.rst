@@ -3,7 +3,7 @@ r21: closing run with a setup margin on the paths into the partitions
 
 Run r21 is the third closing run of the small delay chains of run r18, after r19 (``runs/r19_closing_small_delay_chains.rst``) and r20 (``runs/r20_closing_port_register_balance.rst``). A clean clone of commit 8a4a5be was built into an empty build folder with one command, ``make -j3 signoff``, started at 21:31 UTC. At 22:00 commit 65d2e16, which changes only ``flow/top_balance.tcl``, was brought into the clone (``git pull --ff-only``); the top's balance stage is the only stage that reads that file, and it started at 00:25, so every stage ran as a clean run of 65d2e16 would run it. The Makefile pins 8 threads for the lane and 14 for the hub and the top.
 
-Result: release 1.2. Every level reads SIGNOFF PASS in ``make signoff`` and with ``--release``, every own check passes, flat timing meets setup and hold in both modes at SS and FF (the worst setup +14.5 ps at SS, on the reset into lane 2, which r20 read at -3.8 ps), and idle power is 13.34% of full load against 15% (4.054 of 30.401 mW; release 1.1: 17.0%). ``make signoff`` ran from 21:31 to 01:15 UTC (3 hours 44 minutes) and ended with each level's verdict SIGNOFF PASS and no failed own check. The lane's and the hub's final databases equal r20's byte for byte (``cmp``), and the top's equals that of the preview below. This is the third of the three attempts that the job allows, and the first whose closing run meets every target.
+Result: release 1.2. Every level reads SIGNOFF PASS in ``make signoff`` and with ``--release``, every own check passes, flat timing meets setup and hold in both modes at SS and FF (the worst setup +14.5 ps at SS, on the reset into lane 2, which r20 read at -3.8 ps), and idle power is 13.34% of full load against 15% (4.054 of 30.401 mW; release 1.1: 17.0%). ``make signoff`` ran from 21:31 to 01:15 UTC (3 hours 44 minutes) and ended with each level's verdict SIGNOFF PASS and no failed own check. The lane's and the hub's final databases equal r20's byte for byte (``cmp``), and the top's equals that of the preview below. It is the third closing run of the small delay chains, and the first that meets every target.
 
 Change against r20
 ------------------
@@ -11,7 +11,7 @@ Change against r20
 r20 failed only on flat timing: at func SS the register bus and the reset from the top into lane 2 (``reg_wdata[30]_reg`` to ``u_lane2/u_regs.request_data[30]_reg/D`` and ``core_reset_reg`` to ``u_lane2/partition_reset_reg/D``) read -3.8 ps, where the partitions' views read +29.5 and +30.8 ps. The views leave out the 5% derate on the lane's own clock and input paths and the slew at its input pins (integration notes, section Timing views against flat timing), 33.3 and 34.6 ps on these two interfaces. The top's tree stage repairs setup into the partitions with 30 ps more uncertainty, and there the worst of them stood at +40.5 ps on the views with placement estimates; but the balance stage then gives the top's ungated register subtree delay stages, which launch the two registers later, and the last round's input read them at 28.7 and 29.8 ps. The top's ECO read the views only and found nothing to repair.
 
 - The last balance round (``flow/top_balance.tcl``), on the round before's extraction, now reads the paths into the partitions with 45 ps more setup uncertainty at the partition clock pins (35 ps for the views' optimism, 10 ps for the whole reroute that follows; from the last round to the final stage these two paths moved by +2.2 and +1.2 ps in r20) and, where one misses, runs ``repair_timing -setup`` with that uncertainty before the round's legalization and route. The constraints of the later stages and of sign-off are unchanged.
-- A cell that the round changed only in its threshold voltage keeps its nets' wires: the kit's LEF views of one cell in R, L and SL differ only in the implant layer. A first preview, which rerouted every net of a swapped cell, took the two long register bus nets and 300 neighbours into the round's route (409 nets, 479 markers after the first iteration); with this rule the round routes the same 109 nets as r20's.
+- A cell that the round changed only in its threshold voltage keeps its nets' wires: the kit's LEF views of one cell in R, L and SL differ only in the implant layer. A first preview, which rerouted every net of a swapped cell, took the two long register bus nets and 300 neighbours into the round's route (409 nets, 479 markers after the router's first pass); with this rule the round routes the same 109 nets as r20's.
 
 Preview on r20's round 4 database, its partitions and views (4 threads): the round found the two paths at -16.3 ps with the 45 ps, swapped two repeaters to SLVT and left them at +3.2 ps with it (on the views +50.4 ps for the reset and +53.8 ps or more for the register bus), routed 109 nets with 0 markers, and left the partition clock pins within 1.5 ps. The ECO, whole reroute and final stage followed as in the Makefile, and ``scripts/flat_timing.sh`` on r20's partitions and the preview's top read func SS setup +14.5 ps (lane 2's inputs +16.4 ps), hold +31.4 ps; func FF setup +203.1 ps, hold +5.4 ps (r20: +4.4 ps). The shift sessions were not run on the preview.
 
