@@ -54,7 +54,7 @@ Lane (8 threads): tree 340 s, detailed route 1,945 s, trim 474 s, ECO 64 s, whol
 Record and release runs
 -----------------------
 
-``runs/signoff.csv`` was renewed for every level with ``signoff run signoff/bert_LEVEL.toml --record`` on this run's build, each into a folder of its own. The lane's and the hub's rows came out equal to r20's, since their databases are the same; the top's rows, r12's until now, are r21's. The ``--release`` runs followed, each into a folder of its own: the lane's and the hub's read the pending list with its idle-power row, before commit 4f1cf5b removed it (the row named no check of the sign-off command); the top's read the tree of 4f1cf5b.
+``runs/signoff.csv`` was renewed for every level with ``signoff run signoff/bert_LEVEL.toml --record`` on this run's build, each into a folder of its own. The lane's and the hub's rows came out equal to r20's, since their databases are the same; the top's rows, r12's until now, are r21's. The ``--release`` runs followed, each into a folder of its own: the lane's and the hub's read the pending list with its idle-power row, before commit 4f1cf5b removed it (the row named no check of the sign-off command); the top's read the tree of 4f1cf5b. The lane's and the hub's ``--release`` runs then ran again on the tree of 4f1cf5b with the renewed ``runs/signoff.csv``, beside each other at 6 cores each, and read SIGNOFF PASS, 29 passed, each.
 
 Not run
 -------

@@ -42,7 +42,7 @@ Release 1.2 is the tree of commit 4f1cf5b, which run r21 built (`runs/r21_closin
 
 Own checks in r21: flat timing PASS in all four sessions (setup +14.5 ps at SS, hold +5.4 ps at FF, partition clock pins within 2.1 ps at SS), view-compare PASS, idle power PASS at 13.34% of full load (4.054 of 30.401 mW against 15%; release 1.1: 17.0%), vt-share, scan shift at every level, reset-xsim and bank-latency PASS. The clock buffers under no gate, which drew 3.99 mW of release 1.1's idle power, are rebuilt in the partitions as small SLVT delay chains to the arrival that they must give (run r18); the top keeps the tree builder's chains, 0.46 mW at TT with the clock toggling (integration notes, section Clock network power).
 
-`runs/signoff.csv` holds r21's figures for every level, written by `signoff run ... --record` on r21's build. The lane's and the hub's rows equal those that r20 wrote, since their databases are the same. The lane's and the hub's `--release` runs read the pending list before 4f1cf5b removed it; its row named no check of the sign-off command. The partitions' timing views read up to 51.0 ps more setup slack than flat timing (`make view-compare`), which is why the top repairs its paths into the partitions with a margin (integration notes, section Timing views against flat timing).
+`runs/signoff.csv` holds r21's figures for every level, written by `signoff run ... --record` on r21's build. The lane's and the hub's rows equal those that r20 wrote, since their databases are the same. The lane's and the hub's first `--release` runs read the pending list before 4f1cf5b removed it; both ran again on the tree of 4f1cf5b with r21's `runs/signoff.csv` and read SIGNOFF PASS, 29 passed, as the top's did. The partitions' timing views read up to 51.0 ps more setup slack than flat timing (`make view-compare`), which is why the top repairs its paths into the partitions with a margin (integration notes, section Timing views against flat timing).
 
 ## Release 1.1
 
