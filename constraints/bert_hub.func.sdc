@@ -10,8 +10,8 @@ source [file join [file dirname [info script]] boundary.sdc]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
-# reset
-set_input_delay {*}$core -max 460 [get_ports core_reset]
+# reset, registered at the boundary into one flop: the register bus's budget
+set_input_delay {*}$core -max 610 [get_ports core_reset]
 set_input_delay {*}$core -min 0 [get_ports core_reset]
 
 # register bus

@@ -14,8 +14,8 @@ set core [at_mean_arrival core_clk]
 set_input_delay {*}$core -max 660 [get_ports {phy_symbol* phy_valid}]
 set_input_delay {*}$core -min 0 [get_ports {phy_symbol* phy_valid}]
 
-# reset
-set_input_delay {*}$core -max 460 [get_ports core_reset]
+# reset, registered at the boundary into one flop: the register bus's budget
+set_input_delay {*}$core -max 610 [get_ports core_reset]
 set_input_delay {*}$core -min 0 [get_ports core_reset]
 
 # register bus and snapshot

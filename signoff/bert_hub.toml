@@ -43,7 +43,7 @@ workload = "test=workload"
 [[timing.port]]
 name = ["core_reset"]
 modes = ["func"]
-input_ns = [0.0, 0.46]
+input_ns = [0.0, 0.61]
 
 [[timing.port]]
 name = ["reg_*", "timebase*", "trigger_in", "readout_*"]

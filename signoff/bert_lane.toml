@@ -42,7 +42,7 @@ input_ns = [0.0, 0.66]
 [[timing.port]]
 name = ["core_reset"]
 modes = ["func"]
-input_ns = [0.0, 0.46]
+input_ns = [0.0, 0.61]
 
 [[timing.port]]
 name = ["reg_*", "snapshot", "lane_trigger"]
