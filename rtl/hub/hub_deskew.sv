@@ -34,8 +34,9 @@ module hub_deskew #(
   logic [3:0][7:0]  occupancy;
   logic [3:0]       overflow;
   logic [3:0]       marker_ready;
-  logic [3:0]       discard;
+  logic [3:0]       skip;
   logic [3:0]       pop;
+  logic             flush;
   logic [63:0]      heads;
   logic             form;
   logic             done;
@@ -81,6 +82,8 @@ module hub_deskew #(
       .push(field_valid[lane]),
       .push_entry({marker[lane], field[lane]}),
       .pop(pop[lane]),
+      .skip(skip[lane]),
+      .flush(flush),
       .head(head[lane]),
       .head_marker(head_marker[lane]),
       .filled(filled[lane]),
@@ -89,7 +92,10 @@ module hub_deskew #(
     );
 
     assign marker_ready[lane] = filled[lane] && head_marker[lane];
-    assign discard[lane] = !aligned && filled[lane] && !head_marker[lane];
+    // while aligning, a queue whose head is no marker drops every entry
+    // ahead of its first marker at once, so that a backlog held at a restart
+    // does not delay the next marker
+    assign skip[lane] = lanes[lane] && !aligned && filled[lane] && !head_marker[lane];
     assign heads[lane*16 +: 16] = lanes[lane] ? head[lane] : 16'h0000;
   end
 
@@ -97,7 +103,9 @@ module hub_deskew #(
   // a lane leading by DEPTH - 1 symbols does not overflow while it waits
   assign done = !aligned && lanes != 4'h0 && (marker_ready | ~lanes) == 4'hF;
   assign form = done || (aligned && lanes != 4'h0 && (filled | ~lanes) == 4'hF);
-  assign pop = lanes & ({4{form}} | discard);
+  assign pop = lanes & {4{form}};
+  // a symbol that meets a full queue empties every queue
+  assign flush = overflow != 4'h0;
   assign restart = align || overflow != 4'h0 || (auto_align && (realign & lanes) != 4'h0);
 
   // alignment

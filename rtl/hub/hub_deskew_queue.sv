@@ -8,6 +8,8 @@ module hub_deskew_queue #(
   input  logic        push,
   input  logic [16:0] push_entry,
   input  logic        pop,
+  input  logic        skip,
+  input  logic        flush,
   output logic [15:0] head,
   output logic        head_marker,
   output logic        filled,
@@ -27,13 +29,58 @@ module hub_deskew_queue #(
   logic [COUNT_BITS-1:0]   count;
   logic                    full;
   logic                    line_clk;
+  logic [DEPTH-1:0]        held;
+  logic [DEPTH-1:0]        at_or_after_head;
+  logic [DEPTH-1:0]        held_marker;
+  logic                    marker_found;
+  logic [POINTER_BITS-1:0] first_marker;
+  logic [COUNT_BITS-1:0]   count_from_marker;
+  logic                    empty;
 
   assign full = count == FULL;
-  assign overflow = push && enable && full && !pop;
+  assign overflow = push && enable && full && !pop && !skip;
+  assign empty = core_reset || !enable || flush;
   assign filled = count != '0;
   assign head = entry[read_pointer][15:0];
   assign next_pointer = read_pointer == LAST ? '0 : read_pointer + 1'b1;
   assign occupancy = 8'(count);
+
+  // first marker in the queue, in arrival order: slots from the head to the
+  // end of the array come before slots below the head
+  always_comb begin
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      at_or_after_head[slot] = POINTER_BITS'(slot) >= read_pointer;
+      if (full) begin
+        held[slot] = 1'b1;
+      end else if (read_pointer <= write_pointer) begin
+        held[slot] = at_or_after_head[slot] && POINTER_BITS'(slot) < write_pointer;
+      end else begin
+        held[slot] = at_or_after_head[slot] || POINTER_BITS'(slot) < write_pointer;
+      end
+      held_marker[slot] = held[slot] && entry[slot][16];
+    end
+  end
+
+  always_comb begin
+    marker_found = held_marker != '0;
+    first_marker = '0;
+    for (int slot = DEPTH - 1; slot >= 0; slot--) begin
+      if (held_marker[slot] && !at_or_after_head[slot]) begin
+        first_marker = POINTER_BITS'(slot);
+      end
+    end
+    for (int slot = DEPTH - 1; slot >= 0; slot--) begin
+      if (held_marker[slot] && at_or_after_head[slot]) begin
+        first_marker = POINTER_BITS'(slot);
+      end
+    end
+  end
+
+  // entries from the first marker to the tail; the first marker is never at
+  // the write pointer, since a skip comes only with a head that is no marker
+  assign count_from_marker = first_marker < write_pointer
+      ? COUNT_BITS'(write_pointer - first_marker)
+      : COUNT_BITS'(DEPTH) - COUNT_BITS'(first_marker - write_pointer);
 
   // storage, clocked only when a symbol arrives
   bert_clock_gate u_line_gate (
@@ -44,17 +91,20 @@ module hub_deskew_queue #(
   );
 
   // a full line still stores the symbol, over its head, to keep the pop
-  // decision off the write enable. the overflow empties the line anyway.
+  // decision off the write enable. the overflow empties the line, and a skip
+  // leaves the head behind.
   always_ff @(posedge line_clk) begin
     if (push) begin
       entry[write_pointer] <= push_entry;
     end
   end
 
-  // pointers, emptied on overflow so that a marker held for alignment is
-  // given up and the next one is taken
+  // pointers. a queue is emptied when any lane's queue overflows, so that
+  // every marker held for alignment is given up and the next ones are taken.
+  // a skip drops every entry ahead of the first marker, or every entry if
+  // the queue holds none, and keeps a symbol that arrives in the same cycle
   always_ff @(posedge core_clk) begin
-    if (core_reset || !enable || overflow) begin
+    if (empty) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
@@ -62,21 +112,28 @@ module hub_deskew_queue #(
       if (push) begin
         write_pointer <= write_pointer == LAST ? '0 : write_pointer + 1'b1;
       end
-      if (pop) begin
-        read_pointer <= next_pointer;
-      end
-      if (push && !pop) begin
-        count <= count + 1'b1;
-      end else if (pop && !push) begin
-        count <= count - 1'b1;
+      if (skip) begin
+        read_pointer <= marker_found ? first_marker : write_pointer;
+        count <= (marker_found ? count_from_marker : '0) + COUNT_BITS'(push);
+      end else begin
+        if (pop) begin
+          read_pointer <= next_pointer;
+        end
+        if (push && !pop) begin
+          count <= count + 1'b1;
+        end else if (pop && !push) begin
+          count <= count - 1'b1;
+        end
       end
     end
   end
 
   // head marker, registered to keep the read mux out of the alignment decision
   always_ff @(posedge core_clk) begin
-    if (core_reset || !enable || overflow) begin
+    if (empty) begin
       head_marker <= 1'b0;
+    end else if (skip) begin
+      head_marker <= marker_found || push_entry[16];
     end else if (pop) begin
       head_marker <= count > COUNT_BITS'(1) ? entry[next_pointer][16] : push_entry[16];
     end else if (!filled) begin

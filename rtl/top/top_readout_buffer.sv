@@ -13,22 +13,27 @@ module top_readout_buffer (
   input  logic        m_axis_tready
 );
 
-  localparam int ENTRIES = 16;
+  localparam int ENTRIES = 32;
 
   // a word that readout_ready lets the hub issue is written into an entry at
   // most twelve edges after the edge that registered ready. ready asks for
-  // that many free entries
+  // that many free entries. the first word that a rising ready brings reaches
+  // an entry about nine edges later, so ready rises while the other
+  // ENTRIES - READY_FREE words can still cover that time and the stream
+  // keeps a word in every cycle with m_axis_tready high
   localparam int READY_FREE = 12;
+  localparam int POINTER_BITS = $clog2(ENTRIES);
+  localparam int COUNT_BITS = $clog2(ENTRIES + 1);
 
   logic [63:0]        input_data;
   logic               input_last;
   logic               input_valid;
   logic [64:0]        entry [ENTRIES];
-  logic [3:0]         write_pointer;
+  logic [POINTER_BITS-1:0] write_pointer;
   logic [ENTRIES-1:0] read_select;
   logic [64:0]        head;
-  logic [4:0]         count;
-  logic [4:0]         count_next;
+  logic [COUNT_BITS-1:0] count;
+  logic [COUNT_BITS-1:0] count_next;
   logic               nonempty;
   logic               pop;
 
@@ -62,9 +67,9 @@ module top_readout_buffer (
   always_comb begin
     count_next = count;
     if (input_valid && !pop) begin
-      count_next = count + 5'd1;
+      count_next = count + 1'b1;
     end else if (!input_valid && pop) begin
-      count_next = count - 5'd1;
+      count_next = count - 1'b1;
     end
   end
 
@@ -77,16 +82,16 @@ module top_readout_buffer (
       readout_ready <= 1'b0;
     end else begin
       if (input_valid) begin
-        write_pointer <= write_pointer + 4'd1;
+        write_pointer <= write_pointer + 1'b1;
       end
       if (pop) begin
         read_select <= {read_select[ENTRIES-2:0], read_select[ENTRIES-1]};
       end
       if (input_valid || pop) begin
         count <= count_next;
-        nonempty <= count_next != 5'd0;
+        nonempty <= count_next != '0;
       end
-      readout_ready <= count_next <= 5'(ENTRIES - READY_FREE);
+      readout_ready <= count_next <= COUNT_BITS'(ENTRIES - READY_FREE);
     end
   end
 
