@@ -382,12 +382,12 @@ The top's registers that drive or receive partition ports (register bus, snapsho
      - 150 ps
      - 430 ps
    * - top reset pipeline to partition
-     - central channel crossing to the register pins of ``u_lane0``
-     - 205 um
-     - 235 ps
+     - strip to the reset pin of ``u_lane2``, first in its register pin row facing the south margin
+     - 310 um
+     - 330 ps
      - 150 ps
-     - 402 ps
-     - 280 ps
+     - 252 ps
+     - 430 ps
    * - hub bank request to lane, lane read data and lane field to hub
      - across the 6 um channel, and around the hub's corner for the field
      - 50 um
@@ -410,7 +410,7 @@ The top's registers that drive or receive partition ports (register bus, snapsho
      - 352 ps
      - 380 ps
 
-The partitions' share of ``core_reset`` is 150 ps larger than that of the register bus, because they use the reset without registering it, in the enables of their clock gates and deep in the next-state logic of their registers. The top's last reset register drives the five partitions and its own logic, so it stands at the crossing of the channels next to the hub, no more than about 205 um from any reset pin. The lane's PHY share is the smallest, because ``phy_symbol`` and ``phy_valid`` go only to the input register.
+``core_reset`` has the register bus's shares, because both partitions register it at the boundary into one flop, from which their own reset trees start. The top's ``partition_reset_copy`` registers stand in the east strip with its other port registers, so a reset route is as long as a register bus route. The lane's PHY share is the smallest, because ``phy_symbol`` and ``phy_valid`` go only to the input register.
 
 Budgets of the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -431,7 +431,7 @@ These are the budgets of ``signoff/bert_lane.toml`` and ``signoff/bert_hub.toml`
    * - lane, hub
      - ``core_reset``
      - in
-     - 460 ps
+     - 610 ps
    * - lane, hub
      - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, and ``snapshot`` in the lane
      - in
