@@ -6,7 +6,7 @@ Tatting-BERT is seen from outside through five interfaces: the four PHY lanes, t
 Conventions
 -----------
 
-Times are counted in ``core_clk`` cycles unless stated otherwise. An edge named E0, E1 and so on is a rising ``core_clk`` edge, counted from E0. A symbol is one 10-bit word presented on a lane with its valid high. Bit 0 of a symbol is the first bit on the wire, because DisplayPort sends LSB first. A register field marked RW reads back what was written, RO is read only, W is a command that reads as zero, and W1C clears the bits written with one. Reset values are given in the register tables. Undefined register addresses read as zero and ignore writes.
+Times are counted in ``core_clk`` cycles unless stated otherwise. An edge named E0, E1 and so on is a rising ``core_clk`` edge, counted from E0. A symbol is one 10-bit word presented on a lane with its valid high. Bit 0 of a symbol is the first bit on the wire, because DisplayPort sends LSB first. A register field marked RW reads back what was written, RO is read only, W is a command that reads as zero, and W1C clears the bits written with one. Reset values are given in the register tables. Undefined register addresses, and bits outside the listed fields, read as zero and ignore writes.
 
 Clocks and resets
 -----------------
@@ -80,7 +80,7 @@ Every valid word is accepted. There is no back-pressure toward the PHY.
 Receive window and alignment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lane keeps the current and previous valid words as a 20-bit window ``W[19:0] = {current, previous}``, where ``W[9:0]`` is the previous word and ``W[19:10]`` the current one, both in received bit order. At phase ``p`` (0 to 9) the symbol is ``W[19-p:10-p]``. Phase 0 is the current word itself. Every phase ends inside the current word, so each symbol is decoded in the cycle that its last bit arrives.
+The lane keeps the current and previous valid words as a 20-bit window ``W[19:0] = {current, previous}``, where ``W[9:0]`` is the previous word and ``W[19:10]`` the current one, both in received bit order. The previous word is zero until the first valid word after reset. At phase ``p`` (0 to 9) the symbol is ``W[19-p:10-p]``. Phase 0 is the current word itself. Every phase ends inside the current word, so each symbol is decoded in the cycle that its last bit arrives.
 
 Ten phase decoders check every phase of every window for an 8b/10b code error (a 10-bit value that is not a valid code in either running disparity). The alignment state machine works as follows:
 
@@ -88,14 +88,14 @@ Ten phase decoders check every phase of every window for an 8b/10b code error (a
 * While aligned, code errors at the selected phase are counted in consecutive blocks of ``LOSS_WINDOW`` valid symbols. Blocks count from acquisition. When the count within one block reaches ``LOSS_ERRORS``, alignment is lost, the run counters restart from zero, and ``REALIGN_COUNT`` and the sticky ``align_lost`` flag are updated.
 * The symbol after the one that completes ``ALIGN_RUN`` is the first aligned symbol. A window setting of 0 means 256, and an error limit of 0 acts as 1.
 * In raw mode alignment is frozen: the phase and the aligned flag hold their values, and neither acquisition nor loss happens.
-* ``LANE_CLEAR.restart_align`` drops alignment at once and restarts acquisition.
+* ``LANE_CLEAR.restart_align`` drops alignment at once and restarts acquisition. This is not a loss, and it changes neither ``REALIGN_COUNT`` nor ``align_lost``.
 
 When alignment is acquired at a phase different from the phase it last held, the lane reports a realignment to the hub (see Deskew) and drops checker lock.
 
 Decoding
 ~~~~~~~~
 
-In decoded mode the main decoder decodes the selected phase with standard IEEE 802.3 clause 36 8b/10b tables, with bits ``abcdei fghj`` at symbol bits 0 to 9 and the decoded byte ``HGFEDCBA`` with A at bit 0. Running disparity is carried from symbol to symbol and starts negative after reset, after alignment is acquired and after a code error. A symbol has a disparity error when its code exists only for the other running disparity, or when its sub-blocks break the disparity rules. A symbol with a code error has an undefined byte and is not compared by any checker. LFSR checkers advance past it by prediction, and it breaks a hunting run. Code and disparity errors are counted only in decoded mode while aligned.
+In decoded mode the main decoder decodes the selected phase with standard IEEE 802.3 clause 36 8b/10b tables, with bits ``abcdei fghj`` at symbol bits 0 to 9 and the decoded byte ``HGFEDCBA`` with A at bit 0. Running disparity is carried from symbol to symbol and starts negative after reset, after alignment is acquired and after a code error. The main decoder also runs in raw mode, at the frozen phase, so the running disparity follows the raw words. A symbol has a disparity error when its code exists only for the other running disparity. A symbol with a code error has no disparity error and an undefined byte, and is not compared by any checker. LFSR checkers advance past it by prediction, and it breaks a hunting run. Code and disparity errors are counted only in decoded mode while aligned.
 
 Checkers
 ~~~~~~~~
@@ -146,11 +146,11 @@ The bit stream of a lane is the sequence of its symbol bits in received order: a
 
 PRBS checkers use the Fibonacci form. The state holds the last r bits of the stream, the newest bit in register 1 and the oldest in register r, and the next bit is the XOR of the registers named by the polynomial's terms (for PRBS7, registers 7 and 6). Each valid symbol advances the state by n bits (n = 10 raw, 8 decoded) with the n-th power of the transition matrix. While hunting, the state is loaded from the received bits and each symbol is compared with the prediction from the previous state. A checker locks after ``LOCK_RUN`` consecutive symbols with no mismatch, provided that its state is not all zeros. A restart of the hunt clears the state, so the first ceil(r/n) symbols after it cannot match and lock comes that much later. After lock the state advances on its own prediction and is no longer loaded from the received bits.
 
-The DP scrambler checker predicts the scrambler's output for a data byte of zero. K symbols are not compared and not counted, but advance the scrambler by eight bits, except SR (K28.0), which loads the scrambler with FFFFh. The checker locks after ``LOCK_RUN`` consecutive data symbols with no mismatch and a nonzero state. The scrambler's output bit is register 16 of its Galois form, and byte bit 0 is scrambled first.
+The DP scrambler checker predicts the scrambler's output for a data byte of zero. It uses the recurrence x^16 + x^13 + x^12 + x^11 + 1 in the Fibonacci form above, which generates the output of the scrambler in the table. While hunting, it is loaded from the received data bytes like the PRBS checkers. K symbols are not compared and not counted, but advance the scrambler by eight bits, except SR (K28.0), which loads the scrambler with FFFFh. The checker locks after ``LOCK_RUN`` consecutive data symbols with no mismatch and a nonzero state. The scrambler's output bit is register 16 of its Galois form, and byte bit 0 is scrambled first.
 
-The D10.2 checker takes the first decoded byte that is 4Ah or B5h as its reference and locks after ``LOCK_RUN`` consecutive symbols equal to it. Both values are accepted, because D10.2 decodes as D21.5 at odd phases.
+The D10.2 checker takes the first decoded byte that is 4Ah or B5h as its reference and locks after ``LOCK_RUN`` consecutive symbols equal to it. Both values are accepted, because D10.2 decodes as D21.5 at odd phases. A 4Ah or B5h byte that differs from the reference becomes the new reference with a run of one, and any other byte drops the reference.
 
-The custom checker compares raw words with the 80-bit pattern, bit 0 first, repeated. While hunting, it keeps the set of the 80 rotations that agree with every word since the hunt began, moving each candidate by ten bits a word. It locks on the lowest remaining rotation after ``LOCK_RUN`` consecutive words with at least one candidate left. It never locks before a pattern has been committed (``PATTERN_COMMIT``).
+The custom checker compares raw words with the 80-bit pattern, bit 0 first, repeated. While hunting, it keeps the set of the 80 rotations that agree with every word since the hunt began, moving each candidate by ten bits a word. It locks after ``LOCK_RUN`` consecutive words with at least one candidate left, on the lowest rotation that remains once the candidates have moved past the word that completes the run. When no candidate is left, the hunt starts again from all 80 rotations at the next word. It never locks before a pattern has been committed (``PATTERN_COMMIT``).
 
 A checked symbol is a valid symbol compared by a locked checker (for the scrambler, a data symbol). Its bit errors are the number of mismatched bits. The PRBS and D10.2 checkers compare K symbols like data. Checkers hunt and lock whether or not the lane is aligned. ``LANE_STATUS.checker`` reads 0 while no checker is locked.
 
@@ -215,9 +215,9 @@ Each lane sends one 16-bit lane field per symbol to the hub, which deskews the f
 
 Every valid symbol of an enabled lane is written into that lane's queue. A symbol is a marker when it equals ``LANE_MARKER.raw`` in raw mode, or is a K symbol whose byte equals ``LANE_MARKER.k`` in decoded mode. Markers on a lane must be more than ``DESKEW_DEPTH`` plus the skew apart (96 symbols or more suit every skew), so that alignment cannot pair markers of different periods.
 
-Alignment of the queues starts on ``DESKEW_CMD.align``, after a core reset, and, when ``DESKEW_CTRL.auto`` is set, whenever an enabled lane realigns. While aligning, each enabled lane's queue discards entries until a marker is at its head, and holds it there. When every enabled lane has a marker at its head, the queues are aligned, each lane's queue occupancy at that cycle is recorded in ``DESKEW_TAPn``, and reading starts. While aligned, one capture word is formed in every cycle in which every enabled queue holds at least one symbol, and one symbol is taken from each. A disabled lane's field is zero. The tolerated skew is ``DESKEW_DEPTH - 1`` symbols.
+Alignment of the queues starts on ``DESKEW_CMD.align``, after a core reset, and, when ``DESKEW_CTRL.auto`` is set, whenever an enabled lane realigns. While aligning, an enabled lane's queue whose head is not a marker drops, in one cycle, every entry ahead of its first marker, or every entry when it holds no marker. A symbol that arrives in that cycle is written as usual. A marker at the head is held there. When every enabled lane has a marker at its head, the queues are aligned, each lane's queue occupancy at that cycle is recorded in ``DESKEW_TAPn``, and reading starts. While aligned, one capture word is formed in every cycle in which every enabled queue holds at least one symbol, and one symbol is taken from each. A disabled lane's field is zero. The tolerated skew is ``DESKEW_DEPTH - 1`` symbols.
 
-When a symbol arrives at a full queue, every queue is emptied, the lane's sticky overflow flag is set and the queues are no longer aligned. Alignment then restarts on the markers that arrive afterwards. A write of ``DESKEW_CTRL.lanes`` also restarts alignment. The capture word that holds the markers is formed in the cycle alignment completes, and ``DESKEW_STATUS`` reads ``aligning`` once reset ends. A lane whose symbols stop holds back the others until its queue is empty and theirs fill, so a lane that stops for good leads to overflow. Capture words are formed only while aligned.
+When a symbol arrives at a full queue, every queue is emptied, the lane's sticky overflow flag is set and the queues are no longer aligned. Alignment then restarts on the markers that arrive afterwards. A write of ``DESKEW_CTRL`` that changes ``lanes`` also restarts alignment, and a write that keeps the lane set does not. The queue of a lane outside ``lanes`` is held empty, so a lane put back starts empty. When a realignment restarts alignment, it is free whether the realigning lane's fields of the two symbols before its first aligned symbol are formed into capture words. The capture word that holds the markers is formed in the cycle alignment completes, and ``DESKEW_STATUS`` reads ``aligning`` once reset ends. A lane whose symbols stop holds back the others until its queue is empty and theirs fill, so a lane that stops for good leads to overflow. Capture words are formed only while aligned.
 
 Capture and readout
 -------------------
@@ -228,7 +228,7 @@ The capture writes capture words into a ring of four banks of 1,024 words, bank 
 * A capture ends when ``arm`` is written to zero, at overrun, and, with ``stop_after_post``, after ``CAPTURE_POST`` words following the trigger word have been written.
 * A bank becomes ready to drain when it is full and a newer word has been written, or when the capture ends. The newest word of a capture is therefore held back until the next word is written or the capture ends, and the last word of a capture always leaves with ``m_axis_tlast`` high, whatever its position in a bank. A capture of zero words sends nothing.
 * When the bank that the writer would move to has not been fully drained, the capture overruns: the writer stops, ``CAPTURE_STICKY.overrun`` is set, each further capture word formed while ``arm`` stays one is counted in ``CAPTURE_DROPPED``, and the last word written carries ``m_axis_tlast``.
-* Arming again while a previous capture is still being drained is ignored until the drain finishes (``CAPTURE_STATUS.draining`` is zero).
+* Arming again while a previous capture is still being drained takes effect when the drain finishes (``CAPTURE_STATUS.draining`` is zero), if ``arm`` is still one. Writing ``arm`` as one while a capture is armed does not start a new one.
 
 .. list-table:: Readout stream
    :header-rows: 1
@@ -269,14 +269,14 @@ Trigger
 
 ``trig_out`` rises at E4 when E0 is the edge that samples the last bit of the erroneous aligned symbol (in raw mode, the word holding the bad bit) and that symbol starts a burst. This latency is fixed at four cycles for every phase and valid pattern.
 
-The capture trigger uses deskewed time: it is the first capture word that holds a burst start (bit 14) in a lane of ``CAPTURE_CTRL.lanes``, or, with ``CAPTURE_CTRL.trig_in``, the first capture word formed at least two cycles after the edge that samples ``trig_in`` high. ``CAPTURE_TRIGGER`` reads 0 both when no trigger has come and when the trigger was word 0, so ``CAPTURE_STATUS.started`` and the stream tell them apart. ``CAPTURE_TRIGGER`` holds the trigger word's index within the capture.
+The capture trigger uses deskewed time: it is the first capture word that holds a burst start (bit 14) in a lane of ``CAPTURE_CTRL.lanes``, or, with ``CAPTURE_CTRL.trig_in``, whichever comes first of that word and the first capture word formed at least two cycles after the edge that samples ``trig_in`` high. ``CAPTURE_TRIGGER`` reads 0 both when no trigger has come and when the trigger was word 0, so ``CAPTURE_STATUS.started`` and the stream tell them apart. ``CAPTURE_TRIGGER`` holds the trigger word's index within the capture.
 
 Event log
 ---------
 
-The event log holds up to 256 entries of 128 bits. An entry is made in every cycle in which a capture word is formed that holds a burst start in a lane of ``LOG_CTRL.lanes`` while ``LOG_CTRL.enable`` is set, so bursts that start in the same deskewed cycle on several lanes share one entry. Entry bits 63:0 hold the timestamp, and bits 127:64 hold the capture word. The timestamp is the value of the timebase counter in the cycle the capture word is formed. Entries wait in a queue of four; when the queue is full or the log holds 256 entries, a new entry is dropped and ``LOG_LOST`` counts it.
+The event log holds up to 256 entries of 128 bits. An entry is made in every cycle in which a capture word is formed that holds a burst start in a lane of ``LOG_CTRL.lanes`` while ``LOG_CTRL.enable`` is set, so bursts that start in the same deskewed cycle on several lanes share one entry. Entry bits 63:0 hold the timestamp, and bits 127:64 hold the capture word. The timestamp is the value of the timebase counter in the cycle before the edge at which the capture word is formed, which is the edge that the ``trig_in`` rule counts to. Entries pass through a queue of four, in which each waits at least until the next cycle. When four entries wait or the log holds 256 entries, a new entry is dropped and ``LOG_LOST`` counts it, even if an entry leaves the queue in that cycle.
 
-Software reads the log by writing ``LOG_POP``: the oldest entry is moved into ``LOG_ENTRY0`` to ``LOG_ENTRY3`` and ``LOG_STATUS.entry_valid`` rises. A pop takes the log memory in a cycle in which no entry is written, and a queued entry then waits, so the queue absorbs entries that arrive during pops. ``LOG_POP`` is acknowledged once the entry is in ``LOG_ENTRY0`` to ``LOG_ENTRY3``. ``LOG_STATUS.entries`` counts the memory and the queue together, and 256 is the limit of that total. A clear in the same cycle as a new entry wins, and that entry is not counted as lost. A pop of an empty log clears ``entry_valid``.
+Software reads the log by writing ``LOG_POP``: the oldest entry is moved into ``LOG_ENTRY0`` to ``LOG_ENTRY3`` and ``LOG_STATUS.entry_valid`` rises. A pop takes the log memory in a cycle in which no entry is written, and a queued entry then waits. While an entry arrives in every cycle, the queue absorbs two pops, and each further pop loses one entry. ``LOG_POP`` is acknowledged once the entry is in ``LOG_ENTRY0`` to ``LOG_ENTRY3``. ``LOG_STATUS.entries`` counts the memory and the queue together, and 256 is the limit of that total. A clear in the same cycle as a new entry wins, and that entry is not counted as lost. A pop of an empty log clears ``entry_valid``.
 
 Timebase
 --------
@@ -508,12 +508,12 @@ Lane registers
      - ``LANE_ALIGN``
      - RW
      - 0040_0410h
-     - 7:0 ``ALIGN_RUN``, 15:8 ``LOSS_ERRORS``, 23:16 ``LOSS_WINDOW``
+     - 7:0 ``ALIGN_RUN`` (at least 1), 15:8 ``LOSS_ERRORS``, 23:16 ``LOSS_WINDOW``
    * - 008h
      - ``LANE_LOCK``
      - RW
      - 0040_0810h
-     - 7:0 ``LOCK_RUN``, 15:8 ``UNLOCK_ERRORS``, 23:16 ``UNLOCK_WINDOW``
+     - 7:0 ``LOCK_RUN`` (at least 1), 15:8 ``UNLOCK_ERRORS``, 23:16 ``UNLOCK_WINDOW``
    * - 00Ch
      - ``LANE_IDLE``
      - RW
@@ -543,12 +543,12 @@ Lane registers
      - ``PATTERN_COMMIT``
      - W
      -
-     - 0 ``commit``: the staged pattern takes effect and the custom checker hunts again
+     - 0 ``commit``: the staged pattern takes effect. If the custom checker is the active one, lock drops as a loss of lock. Otherwise only the custom checker hunts again.
    * - 030h
      - ``LANE_CLEAR``
      - W
      -
-     - 0 ``counters``, 1 ``histogram``, 2 ``restart_align``, 3 ``restart_hunt``, 4 ``preset``: load every counter with ``PRESET`` and clear its saturation flag
+     - 0 ``counters``, 1 ``histogram``, 2 ``restart_align``, 3 ``restart_hunt``, 4 ``preset``: load every counter with ``PRESET`` and clear its saturation flag (when ``counters`` is also set, the counters clear instead)
    * - 040h
      - ``LANE_STATUS``
      - RO
@@ -698,4 +698,6 @@ All partition ports are on ``core_clk`` and registered at both ends unless noted
      - out, out, out, in
      - readout words to the top's output buffer
 
-A register request is acknowledged within eight cycles. A bank read returns its data at the hub input register four edges after the edge that registers the request in the hub's output register, for every bank.
+A register request is acknowledged within eight cycles. A partition ignores a register request in the first cycle in which its ``core_reset`` is low, and the top sends none in that cycle. A bank read returns its data at the hub input register four edges after the edge that registers the request in the hub's output register, for every bank.
+
+Every cycle in which ``readout_valid`` is high carries a word, which the top must take. The hub registers ``readout_ready`` and uses it only to stop new bank reads, so words already read still arrive in the cycle in which ``readout_ready`` is first low and in the six cycles after it. The top's readout buffer holds 32 words and asserts ``readout_ready`` only while at least 12 of them are free.
