@@ -93,9 +93,13 @@ module hub_deskew_queue #(
   // a full line still stores the symbol, over its head, to keep the pop
   // decision off the write enable. the overflow empties the line, and a skip
   // leaves the head behind.
+  // written slot by slot, since the marker search reads every slot and a
+  // pointer-indexed write would then be built for all 2**POINTER_BITS slots
   always_ff @(posedge line_clk) begin
-    if (push) begin
-      entry[write_pointer] <= push_entry;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      if (push && write_pointer == POINTER_BITS'(slot)) begin
+        entry[slot] <= push_entry;
+      end
     end
   end
 
