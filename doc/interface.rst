@@ -700,4 +700,4 @@ All partition ports are on ``core_clk`` and registered at both ends unless noted
 
 A register request is acknowledged within eight cycles. A partition ignores a register request in the first cycle in which its ``core_reset`` is low, and the top sends none in that cycle. A bank read returns its data at the hub input register four edges after the edge that registers the request in the hub's output register, for every bank.
 
-Every cycle in which ``readout_valid`` is high carries a word, which the top must take. The hub registers ``readout_ready`` and uses it only to stop new bank reads, so words already read still arrive in the cycle in which ``readout_ready`` is first low and in the six cycles after it. The top's readout buffer holds 32 words and asserts ``readout_ready`` only while at least 12 of them are free.
+Every cycle in which ``readout_valid`` is high carries a word, which the top must take. The hub registers ``readout_ready`` and uses it only to stop new bank reads, so words already read still arrive in the cycle in which ``readout_ready`` is first low and in the six cycles after it. The top's readout buffer holds 28 words and asserts ``readout_ready`` only while at least 12 of them are free.

@@ -13,16 +13,16 @@ module top_readout_buffer (
   input  logic        m_axis_tready
 );
 
-  localparam int ENTRIES = 32;
+  localparam int ENTRIES = 28;
 
   // a word that readout_ready lets the hub issue is written into an entry at
-  // most twelve edges after the edge that registered ready. ready asks for
-  // that many free entries. the first word that a rising ready brings reaches
-  // an entry about nine edges later, so ready rises while the other
-  // ENTRIES - READY_FREE words can still cover that time and the stream
-  // keeps a word in every cycle with m_axis_tready high
+  // most twelve edges after the edge that registered ready, so ready asks for
+  // that many free entries. the first word after ready rises reaches an entry
+  // nine edges later, which the sixteen words left cover with room to spare,
+  // so the stream has no gap while m_axis_tready is high
   localparam int READY_FREE = 12;
   localparam int POINTER_BITS = $clog2(ENTRIES);
+  localparam logic [POINTER_BITS-1:0] LAST = POINTER_BITS'(ENTRIES - 1);
   localparam int COUNT_BITS = $clog2(ENTRIES + 1);
 
   logic [63:0]        input_data;
@@ -54,9 +54,13 @@ module top_readout_buffer (
   end
 
   // entries
+  // written slot by slot, so that the read select's constant indexes do not
+  // make synthesis build all 2**POINTER_BITS slots
   always_ff @(posedge core_clk) begin
-    if (input_valid) begin
-      entry[write_pointer] <= {input_last, input_data};
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (input_valid && write_pointer == POINTER_BITS'(index)) begin
+        entry[index] <= {input_last, input_data};
+      end
     end
   end
 
@@ -82,7 +86,7 @@ module top_readout_buffer (
       readout_ready <= 1'b0;
     end else begin
       if (input_valid) begin
-        write_pointer <= write_pointer + 1'b1;
+        write_pointer <= write_pointer == LAST ? '0 : write_pointer + 1'b1;
       end
       if (pop) begin
         read_select <= {read_select[ENTRIES-2:0], read_select[ENTRIES-1]};
