@@ -28,14 +28,28 @@ module hub_deskew_queue #(
   logic [POINTER_BITS-1:0] next_pointer;
   logic [COUNT_BITS-1:0]   count;
   logic                    full;
+  logic                    empty;
   logic                    line_clk;
+
+  // slot masks, kept beside the pointers
   logic [DEPTH-1:0]        held;
-  logic [DEPTH-1:0]        at_or_after_head;
+  logic [DEPTH-1:0]        from_head;
+  logic [DEPTH-1:0]        held_next;
+  logic [DEPTH-1:0]        from_head_next;
+  logic [DEPTH-1:0]        write_slot;
+  logic [DEPTH-1:0]        read_slot;
+  logic [DEPTH-1:0]        from_write;
+
+  // first marker
   logic [DEPTH-1:0]        held_marker;
+  logic [DEPTH-1:0]        upper_from;
+  logic [DEPTH-1:0]        any_from;
+  logic [DEPTH-1:0]        first_from;
+  logic [DEPTH-1:0]        first_slot;
+  logic                    upper_found;
   logic                    marker_found;
   logic [POINTER_BITS-1:0] first_marker;
   logic [COUNT_BITS-1:0]   count_from_marker;
-  logic                    empty;
 
   assign full = count == FULL;
   assign overflow = push && enable && full && !pop && !skip;
@@ -45,34 +59,38 @@ module hub_deskew_queue #(
   assign next_pointer = read_pointer == LAST ? '0 : read_pointer + 1'b1;
   assign occupancy = 8'(count);
 
-  // first marker in the queue, in arrival order: slots from the head to the
-  // end of the array come before slots below the head
+  // bit j set when bits has a set bit at or below j, in log depth
+  function automatic logic [DEPTH-1:0] at_or_above_lowest(input logic [DEPTH-1:0] bits);
+    logic [DEPTH-1:0] prefix;
+    prefix = bits;
+    for (int shift = 1; shift < DEPTH; shift = shift * 2) begin
+      prefix = prefix | (prefix << shift);
+    end
+    return prefix;
+  endfunction
+
   always_comb begin
     for (int slot = 0; slot < DEPTH; slot++) begin
-      at_or_after_head[slot] = POINTER_BITS'(slot) >= read_pointer;
-      if (full) begin
-        held[slot] = 1'b1;
-      end else if (read_pointer <= write_pointer) begin
-        held[slot] = at_or_after_head[slot] && POINTER_BITS'(slot) < write_pointer;
-      end else begin
-        held[slot] = at_or_after_head[slot] || POINTER_BITS'(slot) < write_pointer;
-      end
+      write_slot[slot] = write_pointer == POINTER_BITS'(slot);
+      read_slot[slot] = read_pointer == POINTER_BITS'(slot);
+      from_write[slot] = POINTER_BITS'(slot) >= write_pointer;
       held_marker[slot] = held[slot] && entry[slot][16];
     end
   end
 
+  // first marker in arrival order: held slots from the head up come before
+  // the slots below the head
+  assign upper_from = at_or_above_lowest(held_marker & from_head);
+  assign any_from = at_or_above_lowest(held_marker);
+  assign upper_found = upper_from[DEPTH-1];
+  assign marker_found = any_from[DEPTH-1];
+  assign first_from = upper_found ? upper_from : any_from;
+  assign first_slot = first_from & ~(first_from << 1);
+
   always_comb begin
-    marker_found = held_marker != '0;
     first_marker = '0;
-    for (int slot = DEPTH - 1; slot >= 0; slot--) begin
-      if (held_marker[slot] && !at_or_after_head[slot]) begin
-        first_marker = POINTER_BITS'(slot);
-      end
-    end
-    for (int slot = DEPTH - 1; slot >= 0; slot--) begin
-      if (held_marker[slot] && at_or_after_head[slot]) begin
-        first_marker = POINTER_BITS'(slot);
-      end
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      first_marker = first_marker | (first_slot[slot] ? POINTER_BITS'(slot) : '0);
     end
   end
 
@@ -92,14 +110,34 @@ module hub_deskew_queue #(
 
   // a full line still stores the symbol, over its head, to keep the pop
   // decision off the write enable. the overflow empties the line, and a skip
-  // leaves the head behind.
-  // written slot by slot, since the marker search reads every slot and a
-  // pointer-indexed write would then be built for all 2**POINTER_BITS slots
+  // leaves the head behind. slots are written one by one, since the marker
+  // search reads every slot and a pointer-indexed write would then be built
+  // for all 2**POINTER_BITS slots
   always_ff @(posedge line_clk) begin
     for (int slot = 0; slot < DEPTH; slot++) begin
-      if (push && write_pointer == POINTER_BITS'(slot)) begin
+      if (push && write_slot[slot]) begin
         entry[slot] <= push_entry;
       end
+    end
+  end
+
+  // slot masks
+  always_comb begin
+    if (skip && marker_found) begin
+      held_next = held & (upper_found ? first_from | ~from_head : first_from & ~from_head);
+      from_head_next = first_from;
+    end else if (skip) begin
+      held_next = '0;
+      from_head_next = from_write;
+    end else if (pop) begin
+      held_next = held & ~read_slot;
+      from_head_next = read_pointer == LAST ? '1 : from_head & ~read_slot;
+    end else begin
+      held_next = held;
+      from_head_next = from_head;
+    end
+    if (push) begin
+      held_next = held_next | write_slot;
     end
   end
 
@@ -112,7 +150,11 @@ module hub_deskew_queue #(
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
+      held <= '0;
+      from_head <= '1;
     end else begin
+      held <= held_next;
+      from_head <= from_head_next;
       if (push) begin
         write_pointer <= write_pointer == LAST ? '0 : write_pointer + 1'b1;
       end
