@@ -699,6 +699,28 @@ One row per run that reached a stage worth recording. WNS and TNS are setup figu
      - 0
      -
      -
+   * - r22_deskew_readout_repair
+     - 6f3a449 to a869e22
+     - lane
+     - final database and views; sign-off without GDS passed every check it ran (setup +2.1, hold +9.4)
+     - +17.3
+     - 0
+     - +4.9
+     - 0
+     - 0
+     -
+     -
+   * - r22_deskew_readout_repair
+     - a869e22
+     - hub
+     - final database and views of the repaired deskew; not signed off
+     - +5.2
+     - 0
+     - +0.4
+     - 0
+     - 0
+     - 21,481 after synthesis
+     -
 
 Stage times of the closing runs
 -------------------------------

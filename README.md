@@ -4,7 +4,9 @@ Tatting-BERT is the four-lane DisplayPort 8b/10b compliance and bit-error-rate a
 
 ![top level after routing, run r21](doc/images/top_small.png)
 
-Every level is signed off and every target of the specification is met: the lane, the hub and the top read SIGNOFF PASS in run r21, one `make signoff` from a clean checkout into an empty build folder (`runs/r21_closing_partition_input_margin.rst`), and each level also with `--release`. That build is release 1.2. Flat timing across the levels meets setup and hold in both modes with the partition clock pins within 2.1 ps at SS, and idle power is 13.34% of full load against 15%. The figures below name the run of the run table (`runs/runs.rst`) that made them.
+Release 1.2 is signed off at every level: the lane, the hub and the top read SIGNOFF PASS in run r21, one `make signoff` from a clean checkout into an empty build folder (`runs/r21_closing_partition_input_margin.rst`), and each level also with `--release`. Flat timing across the levels meets setup and hold in both modes with the partition clock pins within 2.1 ps at SS, and idle power is 13.34% of full load against 15%. The figures below are those of release 1.2 and name the run of the run table (`runs/runs.rst`) that made them.
+
+The head of main is not signed off. After release 1.2 the hub's deskew queues, the top's readout buffer and the partitions' `core_reset` budget were changed (section After release 1.2), and their layout, run r22, reached the lane's and the hub's final databases and views but not the top.
 
 ## Targets and results
 
@@ -29,6 +31,20 @@ Every level is signed off and every target of the specification is met: the lane
 | idle standard-cell power | at most 15% of full load | met: 13.34% (4.054 of 30.401 mW) on the final netlists with extracted parasitics | `make idle-power`, r21 |
 | bench coverage | 90% of lines and branches | 100% of lines at every level; 99.0% of branches at the lane (311 of 314), 100% at the hub, 99.0% at the top | sign-off, r21 |
 | mutants caught | 85%, and 70% in control logic | 93.3% and 90% at the top, 93.3% and 95% at the lane, 96.7% and 100% at the hub; the survivors (lane 15, 26 and 96, hub 30, top 9, 28, 102 and 106) are those of r12, and `runs/mutant_tests.rst` gives for each why no test through the ports catches it (hub 95 is caught by the bench of the hub's register port) | sign-off, r21 |
+
+## After release 1.2
+
+Three faults of release 1.2 against the interface chapter and one port budget were repaired in the RTL and constraints (commits 6f3a449 to a869e22). The top-level testbench has a test for each fault, which fails on release 1.2 and passes on the repair:
+
+| fault | repair | test (run `test=...`) |
+|---|---|---|
+| an overflow emptied only the overflowing lane's queue (interface chapter, Deskew) | a symbol that meets a full queue empties every queue; only that lane's sticky flag is set | `deskew`: lane 3 stopped for 40 to 360 cycles at skews 0, 10, 20 and 30; `DESKEW_STICKY` reads 5 and alignment comes on the first marker set after lane 3 resumes |
+| a queue's backlog survived a restart of alignment and delayed the next marker by its length | while aligning, a queue whose head is no marker drops every entry ahead of its first marker in one cycle, or every entry if it holds none | `deskew`: lane set changed from 15h to 13h at leads of 39, 2 and 12 symbols, a realignment at the largest skew, and restarts by `DESKEW_CMD.align` at many points of the marker period with markers held behind older entries |
+| the readout stream had gaps after short `m_axis_tready` stalls | the top's readout buffer holds 28 words and asks for new words while at least 12 are free | `capture`: 3-cycle stalls every 60 cycles and 90% random ready with more than two banks waiting; no cycle with `m_axis_tready` high lacks a word |
+
+The readout buffer holds 28 words rather than 32 because the top's `core_clk` flops must fit its 11 scan chains of 250 (2,557 flops at 28 words). `core_reset` now has the register bus's 610 ps input delay in both partitions' constraints and sign-off budgets, since both register it at the boundary into one flop and the top's reset registers stand in the east strip, about 310 um from lane 2's reset pin (integration notes, section Paths between levels).
+
+Run r22 (`runs/r22_deskew_readout_repair.rst`) built these commits in a clean clone, level by level. The lane's final database reads setup +17.3 ps and hold +4.9 ps in the flow's report, as r21's did, and its sign-off run passed every check that it reached (setup +2.1 ps, hold +9.4 ps, record, mutants); DRC and LVS were not run, because that partial build wrote no GDS. The hub's final database reads setup +5.2 ps at SS and hold +0.4 ps at FF in the flow's report; it was not signed off. The top was not built on the repaired RTL, so flat timing and idle power were not measured. The new layout is therefore not signed off, and release 1.2 stays the signed-off release. No ECO script or patch was written for these changes: the next run builds them from the RTL.
 
 ## Release 1.2
 
@@ -76,7 +92,7 @@ The third closing run, r21 (`runs/r21_closing_partition_input_margin.rst`), is r
 
 ## RTL freeze
 
-The RTL is frozen at commit af6f86a. A later RTL change needs a reason from a report, a review or a failing test. At the freeze the levels measure:
+The RTL is frozen at commit af6f86a. A later RTL change needs a reason from a report, a review or a failing test. The changes after release 1.2 (section After release 1.2) each have a failing test as their reason. At the freeze the levels measure:
 
 | level | die (um) | core (um) | utilization | source |
 |---|---|---|---|---|
