@@ -42,7 +42,7 @@ Three faults of release 1.2 against the interface chapter and one port budget we
 | a queue's backlog survived a restart of alignment and delayed the next marker by its length | while aligning, a queue whose head is no marker drops every entry ahead of its first marker in one cycle, or every entry if it holds none | `deskew`: lane set changed from 15h to 13h at leads of 39, 2 and 12 symbols, a realignment at the largest skew, and restarts by `DESKEW_CMD.align` at many points of the marker period with markers held behind older entries |
 | the readout stream had gaps after short `m_axis_tready` stalls | the top's readout buffer holds 28 words and asks for new words while at least 12 are free | `capture`: 3-cycle stalls every 60 cycles and 90% random ready with more than two banks waiting; no cycle with `m_axis_tready` high lacks a word |
 
-On release 1.2 the deskew run stops at the first of its new checks, where `DESKEW_CMD.align` leaves taps of 39, 29, 19 and 9 against 31, 21, 11 and 1 (the backlog), so the overflow check itself was not reached there; the capture run stops on a gap 15 cycles after a stall. The check of restarts with markers held was written for the hub's mutants (28 of 30 caught with it, 22 without) and passes on release 1.2's rule as well. The readout buffer holds 28 words rather than 32 because the top's `core_clk` flops must fit its 11 scan chains of 250 (2,557 flops at 28 words). `core_reset` now has the register bus's 610 ps input delay in both partitions' constraints and sign-off budgets, since both register it at the boundary into one flop and the top's reset registers stand in the east strip, about 310 um from lane 2's reset pin (integration notes, section Paths between levels).
+On release 1.2 the deskew run stops at the first of its new checks, where `DESKEW_CMD.align` leaves taps of 39, 29, 19 and 9 against 31, 21, 11 and 1 (the backlog), so the overflow check itself was not reached there; the capture run stops on a gap 15 cycles after a stall. The check of restarts with markers held was written for the hub's mutants (28 of 30 caught with it, 22 without) and was not run on release 1.2. The readout buffer holds 28 words rather than 32 because the top's `core_clk` flops must fit its 11 scan chains of 250 (2,557 flops at 28 words). `core_reset` now has the register bus's 610 ps input delay in both partitions' constraints and sign-off budgets, since both register it at the boundary into one flop and the top's reset registers stand in the east strip, about 310 um from lane 2's reset pin (integration notes, section Paths between levels).
 
 Run r22 (`runs/r22_deskew_readout_repair.rst`) built these commits in a clean clone, level by level. The lane's final database reads setup +17.3 ps and hold +4.9 ps in the flow's report, as r21's did, and its sign-off run passed every check that it reached (setup +2.1 ps, hold +9.4 ps, record, mutants); DRC and LVS were not run, because that partial build wrote no GDS. The hub's final database reads setup +5.2 ps at SS and hold +0.4 ps at FF in the flow's report; it was not signed off. The top was not built on the repaired RTL, so flat timing and idle power were not measured. The new layout is therefore not signed off, and release 1.2 stays the signed-off release. No ECO script or patch was written for these changes: the next run builds them from the RTL.
 
