@@ -33,3 +33,19 @@ Not run
 -------
 
 Sign-off of the hub and the top, flat timing, idle power, view-compare, scan shift, reset-xsim and bank-latency were not run on the repaired RTL. The session ended before the top could be built; the next ``make signoff`` from a clean checkout builds every level.
+
+Sign-off of the clone at 9d79f8b
+--------------------------------
+
+``make -j3 signoff`` ran in the same clone from 05:54 UTC on the next day. The lane read SIGNOFF PASS, 29 passed. The hub read SIGNOFF FAIL, 26 passed:
+
+::
+
+  fail die_area_um2: 9645.5 (at most 8420)
+  fail slew/func/TT: 65.725 ps (at most 60), u_capture.bank_data[216]_reg/CLK; 6 of 5635 pins over
+  fail synth_cells: 21481, recorded as 15315 (within 306)
+  figures: ... setup_slack_ns=0.000742 hold_slack_ns=0.00392 ...
+
+The marker search over every slot of the four queues made the hub 40% larger, and the floorplan, sized at 52% utilization, grew past the die-area goal. The top's run was stopped in detailed routing. Commit 749c165 keeps the slot of the one marker that a queue can hold (markers come more than ``DESKEW_DEPTH`` plus the skew apart): 16,049 cells after synthesis, die 43.362 x 195.0 um (8,455.6 um2), still over the goal by 0.4%. Its global route reads setup -17.7 ps at SS and hold -6.2 ps at FF before the later stages. Not run on it: layout past global route and sign-off.
+
+Stage times: the hub's detailed route took 8,675 s and its whole reroute 8,534 s, against 85 and 57 minutes in r21.

@@ -6,7 +6,7 @@ Tatting-BERT is the four-lane DisplayPort 8b/10b compliance and bit-error-rate a
 
 Release 1.2 is signed off at every level: the lane, the hub and the top read SIGNOFF PASS in run r21, one `make signoff` from a clean checkout into an empty build folder (`runs/r21_closing_partition_input_margin.rst`), and each level also with `--release`. Flat timing across the levels meets setup and hold in both modes with the partition clock pins within 2.1 ps at SS, and idle power is 13.34% of full load against 15%. The figures below are those of release 1.2 and name the run of the run table (`runs/runs.rst`) that made them.
 
-The head of main is not signed off. After release 1.2 the hub's deskew queues, the top's readout buffer and the partitions' `core_reset` budget were changed (section After release 1.2), and their layout, run r22, reached the lane's and the hub's final databases and views but not the top.
+The head of main is not signed off. After release 1.2 the hub's deskew queues, the top's readout buffer and the partitions' `core_reset` budget were changed (section After release 1.2). The hub of the first repair failed its die-area goal in sign-off (run r22), and the hub of the present RTL is still 0.4% over it at the floorplan, so no layout of the head of main has been signed off.
 
 ## Targets and results
 
@@ -45,6 +45,10 @@ Three faults of release 1.2 against the interface chapter and one port budget we
 On release 1.2 the deskew run stops at the first of its new checks, where `DESKEW_CMD.align` leaves taps of 39, 29, 19 and 9 against 31, 21, 11 and 1 (the backlog), so the overflow check itself was not reached there; the capture run stops on a gap 15 cycles after a stall. The check of restarts with markers held was written for the hub's mutants (28 of 30 caught with it, 22 without) and was not run on release 1.2. The readout buffer holds 28 words rather than 32 because the top's `core_clk` flops must fit its 11 scan chains of 250 (2,557 flops at 28 words). `core_reset` now has the register bus's 610 ps input delay in both partitions' constraints and sign-off budgets, since both register it at the boundary into one flop and the top's reset registers stand in the east strip, about 310 um from lane 2's reset pin (integration notes, section Paths between levels).
 
 Run r22 (`runs/r22_deskew_readout_repair.rst`) built these commits in a clean clone, level by level. The lane's final database reads setup +17.3 ps and hold +4.9 ps in the flow's report, as r21's did, and its sign-off run passed every check that it reached (setup +2.1 ps, hold +9.4 ps, record, mutants); DRC and LVS were not run, because that partial build wrote no GDS. The hub's final database reads setup +5.2 ps at SS and hold +0.4 ps at FF in the flow's report; it was not signed off. The top was not built on the repaired RTL, so flat timing and idle power were not measured. The new layout is therefore not signed off, and release 1.2 stays the signed-off release. No ECO script or patch was written for these changes: the next run builds them from the RTL.
+
+Run r22 went on with `make -j3 signoff` in the same clone at 9d79f8b. The lane read SIGNOFF PASS, 29 passed (its final database equals r21's). The hub read SIGNOFF FAIL: die area 9,645.5 um2 against the goal of 8,420 (the search over every queue slot made it 21,481 cells after synthesis against release 1.2's 15,315), clock slew 65.7 ps at TT against 60 on 6 of 5,635 clock pins, and its record (setup +0.7 ps, hold +3.9 ps). The top was stopped in detailed routing. Commit 749c165 keeps the slot of the one marker that a queue can hold instead of searching every slot: 16,049 cells, and a floorplan of 43.362 x 195.0 um (8,455.6 um2), still 0.4% over the goal. On that RTL the bench passes (16 of 16), the hub's mutants catch 29 of 30 (the survivor hub 30 as before), the top's coverage and mutants pass, and the hub's global route reads -17.7 ps at SS. The hub's area is the next work, then a clean `make signoff`.
+
+A clean run r23 of b732ff8 was stopped in the hub's detailed route, once the die-area failure was known. Its lane stages equal r22's byte for byte, but the hub's placement mirrored 9,197 cells against r22's 9,195 from the same input, so the hub's later stages differ between the two runs.
 
 ## Release 1.2
 
