@@ -22,7 +22,7 @@ module hub_deskew_queue #(
   localparam logic [POINTER_BITS-1:0] LAST = POINTER_BITS'(DEPTH - 1);
   localparam logic [COUNT_BITS-1:0] FULL = COUNT_BITS'(DEPTH);
 
-  logic [16:0]             entry [DEPTH];
+  logic [15:0]             entry [DEPTH];
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] next_pointer;
@@ -32,7 +32,7 @@ module hub_deskew_queue #(
   logic                    line_clk;
 
   // markers on a lane come more than DEPTH symbols apart, so a queue holds
-  // at most one, and its slot is kept instead of searching the entries
+  // at most one, and its slot is kept instead of a marker bit in every entry
   logic                    marker_held;
   logic [POINTER_BITS-1:0] marker_slot;
   logic [COUNT_BITS-1:0]   count_from_marker;
@@ -41,7 +41,7 @@ module hub_deskew_queue #(
   assign overflow = push && enable && full && !pop && !skip;
   assign empty = core_reset || !enable || flush;
   assign filled = count != '0;
-  assign head = entry[read_pointer][15:0];
+  assign head = entry[read_pointer];
   assign next_pointer = read_pointer == LAST ? '0 : read_pointer + 1'b1;
   assign occupancy = 8'(count);
 
@@ -64,7 +64,7 @@ module hub_deskew_queue #(
   // leaves the head behind
   always_ff @(posedge line_clk) begin
     if (push) begin
-      entry[write_pointer] <= push_entry;
+      entry[write_pointer] <= push_entry[15:0];
     end
   end
 
@@ -110,14 +110,17 @@ module hub_deskew_queue #(
     end
   end
 
-  // head marker, registered to keep the read mux out of the alignment decision
+  // head marker, registered to keep the slot compare out of the alignment
+  // decision. after a pop the new head is the marker when it sits in the
+  // marker's slot, or is the symbol that arrives at an empty queue
   always_ff @(posedge core_clk) begin
     if (empty) begin
       head_marker <= 1'b0;
     end else if (skip) begin
       head_marker <= marker_held || push_entry[16];
     end else if (pop) begin
-      head_marker <= count > COUNT_BITS'(1) ? entry[next_pointer][16] : push_entry[16];
+      head_marker <= count > COUNT_BITS'(1) ? marker_held && marker_slot == next_pointer
+                                             : push_entry[16];
     end else if (!filled) begin
       head_marker <= push_entry[16];
     end
