@@ -22,15 +22,15 @@ Levels
    * - hub partition
      - ``bert_hub``
      - ``u_hub``
-     - 15,315
+     - 15,771
      - one ``fakeram_256x128``, the event log
    * - top
      - ``bert_top``
      -
-     - 5,077
+     - 6,407
      -
 
-The lane partition is placed four times, so the design holds about 86,000 cells, SRAMs not counted. The counts are those of run r11 with ``DESKEW_DEPTH`` at its maximum of 48. The plan estimated 19,000 cells for each lane, 19,000 for the hub and 9,000 for the top, about 104,000 in all, and the design came out smaller because synthesis folds most register enables into leaf clock gates instead of multiplexers and the top's readout buffer and register bridge are smaller than planned.
+The lane partition is placed four times, so the design holds about 88,000 cells, SRAMs not counted. The counts are those of run r24 with ``DESKEW_DEPTH`` at its maximum of 48. The plan estimated 19,000 cells for each lane, 19,000 for the hub and 9,000 for the top, about 104,000 in all, and the design came out smaller because synthesis folds most register enables into leaf clock gates instead of multiplexers and the top's readout buffer and register bridge are smaller than planned.
 
 Data flow
 ---------

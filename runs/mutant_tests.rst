@@ -66,6 +66,31 @@ Lane mutant 26 leaves ``field_locked`` out of reset. ``lane_field[15]`` then dif
      - none
      - survives, needs a bin at FFFF_FFFEh
 
+Survivors of the repaired deskew and readout
+--------------------------------------------
+
+The sign-off command draws a level's mutants from its design, so the top's set changed with the hub's deskew repair and the top's readout buffer, while the lane's did not. On the RTL of commit 1f9adb8 the function checks (``signoff run ... --only lock,design,bench,coverage,mutants -j 4``, in a scratch output folder) read:
+
+::
+
+  hub: mutants_percent 96.7, control_mutants_percent 100.0 (95.0 at a release); survivor 30 (all)
+  top: mutants_percent 93.3, control_mutants_percent 85.0; survivors 8 (all), 28 (all),
+       93 (control), 101 (control), 105 (control)
+
+Hub 30 is the mutant of the table above. Top 8, 28, 101 and 105 change the same lines in the same way as r12's top 9, 28, 102 and 106, so the reasons above hold for them. Top 93 is new to the top's draw:
+
+- Top mutant 93 removes the saturation of the custom checker's ``run`` in lane 1, so that ``run`` would go from FFh to 00h. ``run`` counts only while the lane holds no lock (``advance && !follow``). When it reaches ``LOCK_RUN - 1`` with a candidate left, the checker requests lock, and the request is granted in that cycle, since the arbitration grants any request while no lock is held. The highest ``run`` reached while hunting is therefore ``LOCK_RUN - 1``, at most FEh, and the increment of the granting cycle gives at most FFh, after which the locked checker follows and ``run`` stands still. Every way out of that lock (an unlock on errors, a realignment, a restart command, a pattern commit) also restarts the custom checker, which clears ``run``. A write of a smaller ``LOCK_RUN`` while hunting completes the run at the next word. So the increment from FFh is never taken, and the mutant is equivalent. This is reasoning on the RTL of ``lane_checkers.sv`` and ``lane_custom_checker.sv``; it was not proved, and no test was added, since no input can tell the two apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - new test
+     - result
+   * - top 93, saturation of ``u_custom.run`` removed
+     - none
+     - equivalent, by the reasoning above
+
 Commands and scores
 -------------------
 
