@@ -307,8 +307,20 @@ if {$level eq "top"} {
   }
 }
 set_max_transition $slew_limit [current_design]
+# On run r24's routed hub the global router stopped the setup repair in
+# its first pass with GRT-0703 (no segment of the routing reaches a pin),
+# on a path from an input port. Such a stop drops the setup repair alone: it
+# is printed and named in eco_dropped, which make signoff prints at its end,
+# and the hold repair, the whole reroute and the final stage's SLVT swaps
+# follow, so sign-off reads the setup that is left.
 if {[lsearch -glob $violations "setup at *"] >= 0} {
-  repair_timing -setup -setup_margin 5 -max_buffer_percent 2
+  if {[catch {repair_timing -setup -setup_margin 5 -max_buffer_percent 2} reason]} {
+    set message "eco: the setup repair stopped with '$reason' and is dropped, so its endpoints are not repaired"
+    puts $message
+    set dropped [open $out/eco_dropped a]
+    puts $dropped $message
+    close $dropped
+  }
 }
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 10
