@@ -721,6 +721,28 @@ One row per run that reached a stage worth recording. WNS and TNS are setup figu
      - 0
      - 21,481 after synthesis
      -
+   * - r24_closing_compact_deskew
+     - 1f9adb8, 19d50d7
+     - lane
+     - closing run of the compact deskew queues, ``make -j3 signoff`` from a clean clone; final database equal to r22's, SIGNOFF PASS
+     - +17.3
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 16,492 after synthesis
+     -
+   * - r24_closing_compact_deskew
+     - 1f9adb8
+     - hub
+     - detailed route; the ECO stopped with GRT-0703 in its setup repair; not signed off
+     - +9.8
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 15,771 after synthesis
+     -
 
 Stage times of the closing runs
 -------------------------------
@@ -778,3 +800,9 @@ Wall time of each level's detailed route and of its whole reroute after the ECO,
      - lane 32 min, hub 85 min, top 15 min
      - lane 27 min, hub 57 min, top 15 min
      - 3 h 30 min to the top's sign-off and 3 h 44 min to the end of ``make -j3 signoff`` (21:31 to 01:15), with a 4-thread preview of the top and the lane's and hub's record and release runs beside it
+   * - r24_closing_compact_deskew
+     - after 1.2
+     - lane and hub; hub at 14 threads
+     - lane 69 min, hub 224 min
+     - lane 82 min, hub not reached
+     - stopped at the hub's ECO at 18:29 (started 14:22), ``make -j3 signoff``, with the bench and mutant runs of 1f9adb8 beside it for its first 25 minutes

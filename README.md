@@ -6,7 +6,7 @@ Tatting-BERT is the four-lane DisplayPort 8b/10b compliance and bit-error-rate a
 
 Release 1.2 is signed off at every level: the lane, the hub and the top read SIGNOFF PASS in run r21, one `make signoff` from a clean checkout into an empty build folder (`runs/r21_closing_partition_input_margin.rst`), and each level also with `--release`. Flat timing across the levels meets setup and hold in both modes with the partition clock pins within 2.1 ps at SS, and idle power is 13.34% of full load against 15%. The figures below are those of release 1.2 and name the run of the run table (`runs/runs.rst`) that made them.
 
-The head of main is not signed off. After release 1.2 the hub's deskew queues, the top's readout buffer and the partitions' `core_reset` budget were changed (section After release 1.2). The hub of the first repair failed its die-area goal in sign-off (run r22), and the hub of the present RTL is still 0.4% over it at the floorplan, so no layout of the head of main has been signed off.
+The head of main is not signed off. After release 1.2 the hub's deskew queues, the top's readout buffer and the partitions' `core_reset` budget were changed (section After release 1.2). The hub now meets its die-area goal at the floorplan, but the closing run of the head of main, r24, signed off only the lane: the hub's ECO stopped with an error of the global router, so the hub and the top were not laid out to the end.
 
 ## Targets and results
 
@@ -34,7 +34,7 @@ The head of main is not signed off. After release 1.2 the hub's deskew queues, t
 
 ## After release 1.2
 
-Three faults of release 1.2 against the interface chapter and one port budget were repaired in the RTL and constraints (commits 6f3a449 to a869e22). The top-level testbench has a test for each fault, which fails on release 1.2 and passes on the repair:
+Three faults of release 1.2 against the interface chapter and one port budget were repaired in the RTL and constraints (commits 6f3a449 to a869e22; the hub's queue took its present form in 749c165 and 1f9adb8). The top-level testbench has a test for each fault, which fails on release 1.2 and passes on the repair:
 
 | fault | repair | test (run `test=...`) |
 |---|---|---|
@@ -42,13 +42,19 @@ Three faults of release 1.2 against the interface chapter and one port budget we
 | a queue's backlog survived a restart of alignment and delayed the next marker by its length | while aligning, a queue whose head is no marker drops every entry ahead of its first marker in one cycle, or every entry if it holds none | `deskew`: lane set changed from 15h to 13h at leads of 39, 2 and 12 symbols, a realignment at the largest skew, and restarts by `DESKEW_CMD.align` at many points of the marker period with markers held behind older entries |
 | the readout stream had gaps after short `m_axis_tready` stalls | the top's readout buffer holds 28 words and asks for new words while at least 12 are free | `capture`: 3-cycle stalls every 60 cycles and 90% random ready with more than two banks waiting; no cycle with `m_axis_tready` high lacks a word |
 
-On release 1.2 the deskew run stops at the first of its new checks, where `DESKEW_CMD.align` leaves taps of 39, 29, 19 and 9 against 31, 21, 11 and 1 (the backlog), so the overflow check itself was not reached there; the capture run stops on a gap 15 cycles after a stall. The check of restarts with markers held was written for the hub's mutants (28 of 30 caught with it, 22 without) and was not run on release 1.2. The readout buffer holds 28 words rather than 32 because the top's `core_clk` flops must fit its 11 scan chains of 250 (2,557 flops at 28 words). `core_reset` now has the register bus's 610 ps input delay in both partitions' constraints and sign-off budgets, since both register it at the boundary into one flop and the top's reset registers stand in the east strip, about 310 um from lane 2's reset pin (integration notes, section Paths between levels).
+On release 1.2 the deskew run stops at the first of its new checks, where `DESKEW_CMD.align` leaves taps of 39, 29, 19 and 9 against 31, 21, 11 and 1 (the backlog), so the overflow check itself was not reached there; the capture run stops on a gap 15 cycles after a stall. The check of restarts with markers held was written for the hub's mutants (on the earlier queue that searched every slot for the marker, 28 of 30 were caught with it and 22 without; on the present queue 29 of 30 with it) and was not run on release 1.2. The readout buffer holds 28 words rather than 32 because the top's `core_clk` flops must fit its 11 scan chains of 250 (2,557 flops at 28 words). `core_reset` now has the register bus's 610 ps input delay in both partitions' constraints and sign-off budgets, since both register it at the boundary into one flop and the top's reset registers stand in the east strip, about 310 um from lane 2's reset pin (integration notes, section Paths between levels).
 
-Run r22 (`runs/r22_deskew_readout_repair.rst`) built these commits in a clean clone, level by level. The lane's final database reads setup +17.3 ps and hold +4.9 ps in the flow's report, as r21's did, and its sign-off run passed every check that it reached (setup +2.1 ps, hold +9.4 ps, record, mutants); DRC and LVS were not run, because that partial build wrote no GDS. The hub's final database reads setup +5.2 ps at SS and hold +0.4 ps at FF in the flow's report; it was not signed off. The top was not built on the repaired RTL, so flat timing and idle power were not measured. The new layout is therefore not signed off, and release 1.2 stays the signed-off release. No ECO script or patch was written for these changes: the next run builds them from the RTL.
+Each queue holds at most one marker, since markers on a lane come more than `DESKEW_DEPTH` plus the skew apart (interface chapter, Deskew). The queue keeps that marker's slot: a skip moves the read pointer to it, and after a pop the new head is the marker exactly when it sits in that slot, so no entry holds a marker bit. On the RTL of commit 1f9adb8 the hub has 15,771 cells and 5,087 flops after synthesis (release 1.2: 15,315 and 5,251) and floorplans to 42.552 x 195.000 um, 8,297.6 um2 against the die-area goal of 8,420 um2, at the required 52% starting utilization. The bench passes (16 of 16); the hub's mutants are caught at 96.7% (100% in control logic, survivor hub 30 as before) and the top's at 93.3% (85.0% in control logic), whose survivors `runs/mutant_tests.rst` gives with the reason why each survives.
 
-Run r22 went on with `make -j3 signoff` in the same clone at 9d79f8b. The lane read SIGNOFF PASS, 29 passed (its final database equals r21's). The hub read SIGNOFF FAIL: die area 9,645.5 um2 against the goal of 8,420 (the search over every queue slot made it 21,481 cells after synthesis against release 1.2's 15,315), clock slew 65.7 ps at TT against 60 on 6 of 5,635 clock pins, and its record (setup +0.7 ps, hold +3.9 ps). The top was stopped in detailed routing. Commit 749c165 keeps the slot of the one marker that a queue can hold instead of searching every slot: 16,049 cells, and a floorplan of 43.362 x 195.0 um (8,455.6 um2), still 0.4% over the goal. On that RTL the bench passes (16 of 16), the hub's mutants catch 29 of 30 (the survivor hub 30 as before), the top's coverage and mutants pass, and the hub's global route reads -17.7 ps at SS. The hub's area is the next work, then a clean `make signoff`.
+Run r24 (`runs/r24_closing_compact_deskew.rst`), one `make -j3 signoff` from a clean clone of 1f9adb8, gave:
 
-A clean run r23 of b732ff8 was stopped in the hub's detailed route, once the die-area failure was known. Its lane stages equal r22's byte for byte, but the hub's placement mirrored 9,197 cells against r22's 9,195 from the same input, so the hub's later stages differ between the two runs.
+| level | result |
+|---|---|
+| `bert_lane` | SIGNOFF PASS, 29 passed; setup +2.1 ps at SS, hold +9.4 ps at FF; final database equal to release 1.2's |
+| `bert_hub` | detailed route with 0 markers in 3 h 44 min, setup +9.8 ps at SS and hold +2.2 ps at FF in the flow's report; the ECO stopped with GRT-0703 in its setup repair, on 13 endpoints within its 5 ps margin (`partition_reset_reg/D` worst); not signed off |
+| `bert_top` | placed on the partitions' abstracts only; not signed off |
+
+Flat timing, idle power and the other own checks were not run on the repaired RTL. Since r24 the ECO drops a setup repair that the global router stops, names it in `build/LEVEL/eco_dropped`, which `make signoff` prints, and goes on with the hold repair and the reroute (`flow/eco.tcl`); on a copy of r24's routed hub the ECO then ended with setup -0.0 ps at SS and hold +10.0 ps at FF by its estimate. The cause of the router's error was not found. Release 1.2 stays the signed-off release. No ECO script or patch was written for the repairs: the next run builds them from the RTL.
 
 ## Release 1.2
 
