@@ -3,7 +3,7 @@ r24: closing run of the compact deskew queues, stopped by the hub's ECO
 
 Run r24 is the closing run of the repaired deskew and readout (README, section After release 1.2) with the hub's deskew queues of commit 1f9adb8, which keep the slot of the one marker that a queue can hold and no marker bit in any entry. A clean clone of 1f9adb8 was built into an empty build folder with one command, ``make -j3 signoff``, started at 14:22 UTC, at the Makefile's pinned threads (8 for the lane, 14 for the hub and the top). Commit 19d50d7, which removes the pending list and changes only documents and records besides, was brought into the clone at 18:40, before any sign-off run read the pending list; no flow stage reads those files.
 
-Result: not a release. The lane read SIGNOFF PASS. The hub's ECO stopped with an error in its setup repair, so ``make`` ended there: the hub and the top were not signed off, and flat timing, idle power and the other own checks were not run.
+Result: not a release. The lane read SIGNOFF PASS. The hub's ECO stopped with an error in its setup repair, so ``make`` ended there. With that repair dropped the run went on into the hub's whole reroute, which had not ended when the session did: the hub and the top were not signed off, and flat timing, idle power and the other own checks were not run.
 
 Before this run
 ---------------
@@ -43,6 +43,11 @@ The ECO upsized eight drivers for slew (``_16305_/A`` read 320.2 ps against 320 
   Error: eco.tcl, 312 GRT-0703
 
 The path runs from the ``core_reset`` input, with the 610 ps input delay of the repaired budget, through two hold buffers to the boundary register. No earlier ECO repaired setup on a path from an input port of a partition. A trial on a copy of the routed hub that ended and restarted the incremental global route after the slew upsizes stopped with the same error, so the upsizes are not its cause. The cause was not found in this session.
+
+Resumed with the dropped setup repair
+-------------------------------------
+
+Commit fb79154 makes the ECO catch a setup repair that the global router stops, print it and name it in ``build/LEVEL/eco_dropped``, and go on with the hold repair and the whole reroute. On a copy of r24's routed hub (4 threads, scratch folder) it ended at setup -0.0 ps at SS and hold +10.0 ps at FF by its estimate, with 75 hold buffers and 27 delay cells or SLVT hold buffers in three rounds. The clone was brought to 7ce43cb and ``make -j3 signoff`` was started again at 19:17 UTC. The lane's ECO ran again, since its script changed, and its database equals r22's byte for byte (``cmp``), so its later stages stand. The hub's ECO wrote the same figures as the trial and printed ``WARNING hub: eco: the setup repair stopped with 'GRT-0703' and is dropped, so its endpoints are not repaired``; its whole reroute started at 19:21. The session ended before the reroute did, so this record has no figure of the hub's reroute, final stage or sign-off.
 
 Stage times
 -----------
