@@ -7,6 +7,40 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints
 
+# cells with no signal pin connected
+# A repair that stops part-way can leave a cell that it was taking out with
+# none of its signal pins on a net: on run r24's hub the ECO's setup repair
+# stopped with GRT-0703 while it removed the hold buffer hold3056, whose loads
+# it had already moved to the buffer's input net, and sign-off's structure
+# check read hold3056.A undriven. Such a cell has no wire and drives nothing,
+# so it is deleted and a filler takes its place.
+set unconnected {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  set signal 0
+  set connected 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr signal
+    if {[$iterm getNet] ne "NULL"} {
+      incr connected
+    }
+  }
+  if {$signal && !$connected} {
+    lappend unconnected $inst
+  }
+}
+foreach inst $unconnected {
+  puts "finish: [$inst getName] ([[$inst getMaster] getName]) has no signal pin on a net and is deleted"
+  odb::dbInst_destroy $inst
+}
+puts "finish: [llength $unconnected] cells with no signal pin on a net deleted"
+
 # setup on the routed database
 # The whole reroute takes every net again from its guides, so a path that the
 # ECO left alone can come out slower: the hub's trial of r14 read -4.1 ps at
@@ -76,6 +110,53 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 puts "finish: $swapped_total cells took the SLVT flavour for setup"
+
+# slew on the routed database
+# The ECO repairs slew 3% under the limit, but the whole reroute after it
+# takes every net again from its guides: on run r24's hub sign-off read
+# 320.5 ps at SS at _16290_/A against 320 ps, on a net driven by an RVT
+# AO21x1 over a long wire. The driver of a net whose worst load reads over
+# 97% of the limit takes the SLVT flavour, whose stronger drive has the same
+# layout and needs no new wire, unless the hold slack through it is under
+# 15 ps. A net that no swap mends is named, and sign-off judges it.
+set slew_limit [sta::max_slew_check_limit]
+if {!([string is double -strict $slew_limit] && $slew_limit > 50.0 && $slew_limit < 1000.0)} {
+  error "finish: the timer gives no slew limit in ps ($slew_limit)"
+}
+set slew_margin [expr {0.97 * $slew_limit}]
+set slew_swapped 0
+foreach net [get_nets -hierarchical *] {
+  set worst 0.0
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $load slew_max])}]
+  }
+  if {$worst <= $slew_margin} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  set mended 0
+  if {[llength $driver] == 1} {
+    set cell [get_cells -of_objects $driver]
+    set inst [$block findInst [get_full_name $cell]]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(\w+)_ASAP7_75t_(R|L)$} $master -> stem vt] && ![regexp {^(HB|DFF|SDF|DHL|DLL|ICG|ASYNC)} $stem]} {
+      set faster [[ord::get_db] findMaster ${stem}_ASAP7_75t_SL]
+      set hold [hold_through $cell]
+      if {$faster ne "NULL" && [lsearch -exact $barred [$faster getName]] < 0 && ($hold eq "" || $hold >= 15.0)} {
+        $inst swapMaster $faster
+        set mended 1
+        incr slew_swapped
+        puts [format "finish: %s from %s to %s for slew %.1f ps on net %s" \
+          [get_full_name $cell] $master [$faster getName] $worst [get_full_name $net]]
+      }
+    }
+  }
+  if {!$mended} {
+    puts [format "finish: net %s reads %.1f ps of slew, over %.1f ps, and no swap mends it" \
+      [get_full_name $net] $worst $slew_margin]
+  }
+}
+puts "finish: $slew_swapped drivers took the SLVT flavour for slew"
 
 # filler cells
 # Fillers carry only the rails, so they go in after routing. A gap takes the
