@@ -1,18 +1,18 @@
 name,figure,value
 bert_hub,bench_error_to_trigger_cycles,4
 bert_hub,bench_symbols_per_kcycle,4000
-bert_hub,cell_area_um2,3858.82
-bert_hub,core_area_um2,8209.12
-bert_hub,die_area_um2,8339.76
+bert_hub,cell_area_um2,3804.33
+bert_hub,core_area_um2,8167.13
+bert_hub,die_area_um2,8297.64
 bert_hub,excepted_endpoints,0
 bert_hub,exceptions,2
-bert_hub,hold_slack_ns,0.008995
+bert_hub,hold_slack_ns,0.004709
 bert_hub,period_ns,0.888889
-bert_hub,power_mw,11.6527
-bert_hub,setup_slack_ns,0.004268
-bert_hub,synth_cells,15315
-bert_hub,timed_endpoints,22656
-bert_hub,wire_length_um,173724
+bert_hub,power_mw,12.212
+bert_hub,setup_slack_ns,0.002611
+bert_hub,synth_cells,15771
+bert_hub,timed_endpoints,22008
+bert_hub,wire_length_um,174857
 bert_lane,bench_error_to_trigger_cycles,4
 bert_lane,bench_symbols_per_kcycle,4000
 bert_lane,cell_area_um2,2719.64
