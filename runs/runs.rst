@@ -743,6 +743,17 @@ One row per run that reached a stage worth recording. WNS and TNS are setup figu
      - 0
      - 15,771 after synthesis
      -
+   * - r24_closing_compact_deskew
+     - fb73f8a, 3ad1c33
+     - hub
+     - ECO with its setup repair dropped, whole reroute, final stage of 3ad1c33 (one floating hold buffer deleted, one driver SLVT for slew); SIGNOFF PASS with ``--record`` (setup +2.6, hold +4.7 in sign-off)
+     - +12.3
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 15,771 after synthesis
+     - 8,297.6 um2 die
 
 Stage times of the closing runs
 -------------------------------
@@ -804,5 +815,5 @@ Wall time of each level's detailed route and of its whole reroute after the ECO,
      - after 1.2
      - lane and hub; hub at 14 threads
      - lane 69 min, hub 224 min
-     - lane 82 min, hub not reached
-     - stopped at the hub's ECO at 18:29 (started 14:22), ``make -j3 signoff``, with the bench and mutant runs of 1f9adb8 beside it for its first 25 minutes
+     - lane 82 min, hub 180 min (next session, 21:18 to 00:15)
+     - stopped at the hub's ECO at 18:29 (started 14:22), ``make -j3 signoff``, with the bench and mutant runs of 1f9adb8 beside it for its first 25 minutes; resumed twice (19:17 and 21:16), the top started again at 00:40

@@ -6,7 +6,7 @@ Tatting-BERT is the four-lane DisplayPort 8b/10b compliance and bit-error-rate a
 
 Release 1.2 is signed off at every level: the lane, the hub and the top read SIGNOFF PASS in run r21, one `make signoff` from a clean checkout into an empty build folder (`runs/r21_closing_partition_input_margin.rst`), and each level also with `--release`. Flat timing across the levels meets setup and hold in both modes with the partition clock pins within 2.1 ps at SS, and idle power is 13.34% of full load against 15%. The figures below are those of release 1.2 and name the run of the run table (`runs/runs.rst`) that made them.
 
-The head of main is not signed off. After release 1.2 the hub's deskew queues, the top's readout buffer and the partitions' `core_reset` budget were changed (section After release 1.2). The hub now meets its die-area goal at the floorplan, but the closing run of the head of main, r24, signed off only the lane: the hub's ECO stopped with an error of the global router, so the hub and the top were not laid out to the end.
+The head of main is not signed off. After release 1.2 the hub's deskew queues, the top's readout buffer and the partitions' `core_reset` budget were changed (section After release 1.2). The hub now meets its die-area goal at the floorplan. In the closing run of the head of main, r24, the lane reads SIGNOFF PASS, also with `--release`, and the hub reads SIGNOFF PASS with `--record` after the final stage of commit 3ad1c33; the top's layout and sign-off and the own checks across the levels have no result yet.
 
 ## Targets and results
 
@@ -46,15 +46,15 @@ On release 1.2 the deskew run stops at the first of its new checks, where `DESKE
 
 Each queue holds at most one marker, since markers on a lane come more than `DESKEW_DEPTH` plus the skew apart (interface chapter, Deskew). The queue keeps that marker's slot: a skip moves the read pointer to it, and after a pop the new head is the marker exactly when it sits in that slot, so no entry holds a marker bit. On the RTL of commit 1f9adb8 the hub has 15,771 cells and 5,087 flops after synthesis (release 1.2: 15,315 and 5,251) and floorplans to 42.552 x 195.000 um, 8,297.6 um2 against the die-area goal of 8,420 um2, at the required 52% starting utilization. The bench passes (16 of 16); the hub's mutants are caught at 96.7% (100% in control logic, survivor hub 30 as before) and the top's at 93.3% (85.0% in control logic), whose survivors `runs/mutant_tests.rst` gives with the reason why each survives.
 
-Run r24 (`runs/r24_closing_compact_deskew.rst`), one `make -j3 signoff` from a clean clone of 1f9adb8, gave:
+Run r24 (`runs/r24_closing_compact_deskew.rst`), one `make -j3 signoff` from a clean clone of 1f9adb8 into an empty build folder, resumed in the same folder with the ECO of fb79154 and the final stage of 3ad1c33, gave:
 
 | level | result |
 |---|---|
-| `bert_lane` | SIGNOFF PASS, 29 passed; setup +2.1 ps at SS, hold +9.4 ps at FF; final database equal to release 1.2's |
-| `bert_hub` | detailed route with 0 markers in 3 h 44 min, setup +9.8 ps at SS and hold +2.2 ps at FF in the flow's report; the ECO stopped with GRT-0703 in its setup repair, on 13 endpoints within its 5 ps margin (`partition_reset_reg/D` worst); not signed off |
-| `bert_top` | placed on the partitions' abstracts only; not signed off |
+| `bert_lane` | SIGNOFF PASS, 29 passed, also with `--release`; setup +2.1 ps at SS, hold +9.4 ps at FF; final database equal to release 1.2's |
+| `bert_hub` | SIGNOFF PASS, 28 passed, with `--record` (its rows of `runs/signoff.csv`); setup +2.6 ps at SS, hold +4.7 ps at FF, die 8,297.6 um2; in `make signoff` SIGNOFF FAIL on the record item alone, against release 1.2's rows |
+| `bert_top` | being built when this was written; not signed off |
 
-Flat timing, idle power and the other own checks were not run on the repaired RTL. Since r24 the ECO drops a setup repair that the global router stops, names it in `build/LEVEL/eco_dropped`, which `make signoff` prints, and goes on with the hold repair and the reroute (`flow/eco.tcl`); on a copy of r24's routed hub the ECO then ended with setup -0.0 ps at SS and hold +10.0 ps at FF by its estimate. The cause of the router's error was not found. Release 1.2 stays the signed-off release. No ECO script or patch was written for the repairs: the next run builds them from the RTL.
+The hub's ECO stopped with GRT-0703 in its setup repair, on 13 endpoints within its 5 ps margin; the ECO now drops such a repair, names it in `build/LEVEL/eco_dropped`, which `make signoff` prints, and goes on with the hold repair and the reroute (`flow/eco.tcl`). The stopped repair had left the hold buffer hold3056 with no pin on a net, and the rerouted hub read 320.5 ps of slew at one pin against 320; the final stage now deletes a cell with no signal pin on a net and gives the driver of a net over 97% of the slew limit the SLVT flavour unless its hold slack is under 15 ps (`flow/finish.tcl`). The cause of the router's error was not found. Flat timing, idle power and the other own checks were not run on the repaired RTL. Release 1.2 stays the signed-off release. No ECO script or patch was written for the repairs: the next run builds them from the RTL.
 
 ## Release 1.2
 
@@ -135,7 +135,7 @@ The test command is `make test`. It runs the reference model's tests, the sign-o
 
 Each stage writes a database in `build/LEVEL/` and reruns only when the content of its inputs changes. The thread count of every OpenROAD run is pinned for each level in the Makefile (8 for the lane, 14 for the hub and the top), since routes repeat exactly only at a fixed count.
 
-At the tree stage every level builds the tree builder's delay chains again behind their first buffer, of small SLVT stages, to the arrival that the registers below them had, since the chains of BUFx16f under no clock gate drew most of the idle power (`runs/r18_tree_small_delay_chains.rst`). After the top's clock tree, its clock leaf buffers that stand far from their registers move to them, with delay stages that keep their arrival, and M7 is blocked over a 1 um band along the partitions' M6 pins, so that the top reaches every partition pin in its own layer from outside. After detailed routing the lane's delay chains above late port registers are trimmed on the extracted clock (`trim`). The top's partition clock pins are balanced in five sessions that route only the changed nets (`balance`): the first four put delay stages between each leaf buffer and its partition pin, as many as the target arrival at which the pins would spread least needs, and the last resizes those stages on the extraction and repairs setup on the paths into the partitions with 45 ps more uncertainty at their clock pins, since the partitions' timing views read those paths about 35 ps better than flat timing does. The ECO stage then repairs the routed database: it adds delay stages at a partition's clock pin while its port registers sit more than 5 ps before the 350 ps target, upsizes drivers over the slew limit, puts a buffer beside each partition output at the top whose loads read over 85% of the 320 ps limit, and repairs setup and hold, with 25 ps of hold kept on paths from the inputs. A whole detailed route from the guides follows at every level (`reroute`), so the ECO routes nothing itself, and the final stage gives cells on paths with under 5 ps of setup the SLVT flavour, which needs no new wire. A balance round whose route leaves markers is dropped; the stage prints it, the file `build/top/balance_dropped` names it, and `make signoff` prints it at its end.
+At the tree stage every level builds the tree builder's delay chains again behind their first buffer, of small SLVT stages, to the arrival that the registers below them had, since the chains of BUFx16f under no clock gate drew most of the idle power (`runs/r18_tree_small_delay_chains.rst`). After the top's clock tree, its clock leaf buffers that stand far from their registers move to them, with delay stages that keep their arrival, and M7 is blocked over a 1 um band along the partitions' M6 pins, so that the top reaches every partition pin in its own layer from outside. After detailed routing the lane's delay chains above late port registers are trimmed on the extracted clock (`trim`). The top's partition clock pins are balanced in five sessions that route only the changed nets (`balance`): the first four put delay stages between each leaf buffer and its partition pin, as many as the target arrival at which the pins would spread least needs, and the last resizes those stages on the extraction and repairs setup on the paths into the partitions with 45 ps more uncertainty at their clock pins, since the partitions' timing views read those paths about 35 ps better than flat timing does. The ECO stage then repairs the routed database: it adds delay stages at a partition's clock pin while its port registers sit more than 5 ps before the 350 ps target, upsizes drivers over the slew limit, puts a buffer beside each partition output at the top whose loads read over 85% of the 320 ps limit, and repairs setup and hold, with 25 ps of hold kept on paths from the inputs. A whole detailed route from the guides follows at every level (`reroute`), so the ECO routes nothing itself, and the final stage, on the routed database and without new wires, gives cells on paths with under 5 ps of setup the SLVT flavour, gives the driver of a net over 97% of the slew limit the same flavour, and deletes a cell that a stopped repair left with no signal pin on a net. A balance round whose route leaves markers is dropped; the stage prints it, the file `build/top/balance_dropped` names it, and `make signoff` prints it at its end.
 
 No constraint file sets a transition limit on clock paths alone. The top's design-wide 320 ps limit also covers its clock pins, and the sign-off command's electrical check measures it there, so the project has no clock-slew script of its own.
 
