@@ -3,7 +3,7 @@ r24: closing run of the compact deskew queues
 
 Run r24 is the closing run of the repaired deskew and readout (README, section After release 1.2) with the hub's deskew queues of commit 1f9adb8, which keep the slot of the one marker that a queue can hold and no marker bit in any entry. A clean clone of 1f9adb8 was built into an empty build folder with one command, ``make -j3 signoff``, started at 14:22 UTC, at the Makefile's pinned threads (8 for the lane, 14 for the hub and the top). Commit 19d50d7, which removes the pending list and changes only documents and records besides, was brought into the clone at 18:40, before any sign-off run read the pending list; no flow stage reads those files.
 
-Result so far: not a release. The lane reads SIGNOFF PASS, also with ``--release``. The hub's ECO stopped with an error in its setup repair; with that repair dropped (commit fb79154) the hub was rerouted, and with the final stage of commit 3ad1c33 it reads SIGNOFF PASS, 28 passed, in ``signoff run --record``, which wrote its rows of ``runs/signoff.csv``. The top was still being built when this record was last written (section The hub's reroute and sign-off), so the top, flat timing, idle power and the other own checks have no result here.
+Result so far: not a release. The lane and the hub read SIGNOFF PASS, also with ``--release``. The hub's ECO stopped with an error in its setup repair; with that repair dropped (commit fb79154) the hub was rerouted, and with the final stage of commit 3ad1c33 it reads SIGNOFF PASS, 28 passed, in ``signoff run --record``, which wrote its rows of ``runs/signoff.csv``. The top was still being built when this record was last written (section The hub's reroute and sign-off), so the top, flat timing, idle power and the other own checks have no result here.
 
 Before this run
 ---------------
@@ -69,7 +69,7 @@ The hub's whole reroute took 10,789 s (21:18 to 00:15), with nothing else at 14 
 
 hold3056 is an HB3xp67 hold buffer of the global route stage on the ``core_reset`` path. In the routed database its input and output are on nets; in the ECO's database neither pin is on a net, so the setup repair that the global router stopped had already moved the buffer's loads to its input net when it stopped, and left the cell. Sign-off's equivalence check passed, so the logic is whole; the cell floats. The slew of 320.5 ps is at the one load of an RVT AO21x1 (``_16282_``) over a long wire, which the ECO had read under its 310.4 ps margin before the reroute. The record item fails because the repaired RTL has other figures than release 1.2's rows.
 
-Commit 3ad1c33 mends both in the final stage, on the routed database and without new wires: a cell with no signal pin on a net is deleted before the fillers, and the driver of a net whose load reads over 97% of the slew limit takes the SLVT flavour, of the same layout, unless the hold slack through it is under 15 ps. On a copy of the rerouted hub (4 threads, scratch folder) the stage deleted hold3056 and swapped ``_16282_`` to AO21x1 in SLVT, with setup and hold in its report unchanged; the hub's timing views of that copy differ from the earlier ones only in their cell area line, and its LEF is the same. The top, which had reached its global route on the hub's earlier views, was stopped at about 00:40; the clone was brought to 3ad1c33 and ``make -j3 signoff`` started again, so the lane's and the hub's final stages ran again and the top began again at its tree stage on the new views. The lane's final stage deleted and swapped nothing. The hub's sign-off in ``make signoff`` then read SIGNOFF FAIL on the record item alone (28 passed; structure and electrical pass, worst slew under the limit); ``signoff run signoff/bert_hub.toml --record`` on the same build read SIGNOFF PASS, 28 passed, and wrote the hub's rows (setup +2.6 ps, hold +4.7 ps, 15,771 cells, die 8,297.6 um2, 12.212 mW), committed as 0d433ec.
+Commit 3ad1c33 mends both in the final stage, on the routed database and without new wires: a cell with no signal pin on a net is deleted before the fillers, and the driver of a net whose load reads over 97% of the slew limit takes the SLVT flavour, of the same layout, unless the hold slack through it is under 15 ps. On a copy of the rerouted hub (4 threads, scratch folder) the stage deleted hold3056 and swapped ``_16282_`` to AO21x1 in SLVT, with setup and hold in its report unchanged; the hub's timing views of that copy differ from the earlier ones only in their cell area line, and its LEF is the same. The top, which had reached its global route on the hub's earlier views, was stopped at about 00:40; the clone was brought to 3ad1c33 and ``make -j3 signoff`` started again, so the lane's and the hub's final stages ran again and the top began again at its tree stage on the new views. The lane's final stage deleted and swapped nothing. The hub's sign-off in ``make signoff`` then read SIGNOFF FAIL on the record item alone (28 passed; structure and electrical pass, worst slew under the limit); ``signoff run signoff/bert_hub.toml --record`` on the same build read SIGNOFF PASS, 28 passed, and wrote the hub's rows (setup +2.6 ps, hold +4.7 ps, 15,771 cells, die 8,297.6 um2, 12.212 mW), committed as 0d433ec. On the tree of 0d433ec the hub's sign-off, run again into ``make signoff``'s folder so that the top's levels check reads it, and ``--release`` each read SIGNOFF PASS, 29 passed (02:59 UTC).
 
 Stage times
 -----------
@@ -81,4 +81,4 @@ In the next session: hub whole reroute 10,789 s (r21: 3,437 s), final stage 86 s
 Not run, when this record was last written
 ------------------------------------------
 
-The top's stages after its tree were running. The hub's sign-off again into ``make signoff``'s folder and with ``--release`` on the renewed rows were running. The top's sign-off, flat timing, idle power, view-compare, scan shift, reset-xsim, vt-share and bank-latency have no result here; the top's rows of ``runs/signoff.csv`` are release 1.2's.
+The top's stages were running: at 02:59 UTC its balance stage had put its five partition clock pins within 0.8 ps (199.5 to 200.3 ps) in round 5, and its ECO, whole reroute, final stage and views were to follow. The top's sign-off, flat timing, idle power, view-compare, scan shift, reset-xsim, vt-share and bank-latency have no result here; the top's rows of ``runs/signoff.csv`` are release 1.2's.

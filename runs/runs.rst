@@ -746,7 +746,7 @@ One row per run that reached a stage worth recording. WNS and TNS are setup figu
    * - r24_closing_compact_deskew
      - fb73f8a, 3ad1c33
      - hub
-     - ECO with its setup repair dropped, whole reroute, final stage of 3ad1c33 (one floating hold buffer deleted, one driver SLVT for slew); SIGNOFF PASS with ``--record`` (setup +2.6, hold +4.7 in sign-off)
+     - ECO with its setup repair dropped, whole reroute, final stage of 3ad1c33 (one floating hold buffer deleted, one driver SLVT for slew); SIGNOFF PASS with ``--record``, again in ``make signoff``'s folder and with ``--release`` on the renewed rows (setup +2.6, hold +4.7 in sign-off)
      - +12.3
      - 0
      - +4.7
