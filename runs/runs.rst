@@ -754,6 +754,28 @@ One row per run that reached a stage worth recording. WNS and TNS are setup figu
      - 0
      - 15,771 after synthesis
      - 8,297.6 um2 die
+   * - r25_closing_head_new_machine
+     - 6ca947c
+     - lane
+     - closing run of the head on a new machine, ``make -j3 signoff`` from a clean clone; SIGNOFF PASS, 29 passed
+     - +17.3
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 16,492 after synthesis
+     -
+   * - r25_closing_head_new_machine
+     - 6ca947c
+     - hub
+     - final database and views, figures equal to r24's; sign-off running when recorded
+     - +12.3
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 15,771 after synthesis
+     - 8,297.6 um2 die
 
 Stage times of the closing runs
 -------------------------------
