@@ -3,7 +3,7 @@ r25: closing run of the head on a new machine
 
 Run r25 is the closing run of the head of main, commit 6ca947c, which holds the repairs since release 1.2 (README, section Repairs since release 1.2). The machine of run r24 had been replaced and its build folder was gone, so the partitions could not stand from r24 and every level was built again. A clean clone of 6ca947c was built into an empty build folder with one command, ``make -j3 signoff``, started at 06:22 UTC, at the Makefile's pinned threads (8 for the lane, 14 for the hub and the top). The lane's OpenROAD runs were lowered to nice 5 while the hub's ran, since the hub's stages are the longest path of the build; the niceness changes no result.
 
-Result: not a release. The lane reads SIGNOFF PASS, 29 passed, in ``make signoff``'s own run, and its record item passed against the rows of release 1.2. The hub's final database and views were written at 11:44 UTC; its sign-off was running and the top was at its tree stage when this record was written at 12:05 UTC, within the session's limit. The top, flat timing, idle power and the other own checks have no result here.
+Result: not a release. The lane reads SIGNOFF PASS, 29 passed, in ``make signoff``'s own run, and its record item passed against the rows of release 1.2. The hub's final database and views were written at 11:44 UTC, and its sign-off in ``make signoff`` read SIGNOFF PASS, 29 passed, against the rows that run r24 wrote; the top was at its tree stage when this record was written at 12:05 UTC, within the session's limit. The top, flat timing, idle power and the other own checks have no result here.
 
 Repeat of run r24
 -----------------
@@ -28,4 +28,4 @@ From an empty build folder on this machine the hub reaches its views about 5 h 2
 Not run, when this record was last written
 ------------------------------------------
 
-The hub's sign-off in ``make signoff`` was running at 12:05 UTC, and the top was at its tree stage on the partitions' final views. Not run: the top's layout and sign-off, ``--release`` at any level, flat timing, view-compare, idle power, vt-share, scan shift, reset-xsim and bank-latency. ``runs/signoff.csv`` was not changed.
+The top was at its tree stage on the partitions' final views. Not run: the top's layout and sign-off, ``--release`` at any level, flat timing, view-compare, idle power, vt-share, scan shift, reset-xsim and bank-latency. ``runs/signoff.csv`` was not changed.

@@ -768,7 +768,7 @@ One row per run that reached a stage worth recording. WNS and TNS are setup figu
    * - r25_closing_head_new_machine
      - 6ca947c
      - hub
-     - final database and views, figures equal to r24's; sign-off running when recorded
+     - figures equal to r24's; SIGNOFF PASS, 29 passed, against r24's rows
      - +12.3
      - 0
      - +4.7

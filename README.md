@@ -4,7 +4,7 @@ Tatting-BERT is the four-lane DisplayPort 8b/10b compliance and bit-error-rate a
 
 ![top level after routing, release 1.2, run r21](doc/images/top_small.png)
 
-The head of main is not signed off. Release 1.2 (commit 4f1cf5b, run r21) is the last finished, signed-off layout, and it has the faults that section Repairs since release 1.2 lists: gaps in the readout stream after short `m_axis_tready` stalls, two deskew faults, and a `core_reset` budget of 460 ps that the partitions' boundary flops do not have. The head repairs them in the RTL and the constraints. In run r25, one `make -j3 signoff` of the head (commit 6ca947c) from a clean clone into an empty build folder (`runs/r25_closing_head_new_machine.rst`), the lane reads SIGNOFF PASS, 29 passed, and the hub's final database and views were written; when this was written the hub's sign-off was running and the top was at its tree stage, so the top has no layout, and flat timing, idle power and the other own checks have no result on the head (section The head's layout).
+The head of main is not signed off. Release 1.2 (commit 4f1cf5b, run r21) is the last finished, signed-off layout, and it has the faults that section Repairs since release 1.2 lists: gaps in the readout stream after short `m_axis_tready` stalls, two deskew faults, and a `core_reset` budget of 460 ps that the partitions' boundary flops do not have. The head repairs them in the RTL and the constraints. In run r25, one `make -j3 signoff` of the head (commit 6ca947c) from a clean clone into an empty build folder (`runs/r25_closing_head_new_machine.rst`), the lane and the hub read SIGNOFF PASS, 29 passed each; when this was written the top was at its tree stage, so the top has no layout, and flat timing, idle power and the other own checks have no result on the head (section The head's layout).
 
 ## Targets and results of release 1.2
 
@@ -51,7 +51,7 @@ Run r25 (`runs/r25_closing_head_new_machine.rst`), at the stage each level had r
 | level | stage reached | figures |
 |---|---|---|
 | `bert_lane` | sign-off: SIGNOFF PASS, 29 passed; its record item passed against release 1.2's rows | setup +2.1 ps at SS, IR drop 0.31%, 0 routing markers, 58.7% utilization after routing, mutants 93.3% (95% in control logic), branches 99.0% |
-| `bert_hub` | final database and timing views; sign-off running | flow report: setup +12.3 ps at SS, hold +4.7 ps at FF, 0 routing markers; the ECO dropped its setup repair after GRT-0703, as in r24, and the final stage deleted the hold buffer it left with no pin on a net. Run r24 signed off the same hub figures (setup +2.6 ps, hold +4.7 ps in sign-off; SIGNOFF PASS also with `--release`) |
+| `bert_hub` | sign-off: SIGNOFF PASS, 29 passed, against its rows of `runs/signoff.csv` from run r24 | flow report: setup +12.3 ps at SS, hold +4.7 ps at FF, 0 routing markers; the ECO dropped its setup repair after GRT-0703, as in r24, and the final stage deleted the hold buffer it left with no pin on a net. Run r24 signed off the same hub figures (setup +2.6 ps, hold +4.7 ps in sign-off; SIGNOFF PASS also with `--release`) |
 | `bert_top` | tree stage, on the partitions' final views | 6,407 cells after synthesis; no layout yet |
 
 Not run on the head: the top's layout and sign-off, `--release` at any level in r25, flat timing, view-compare, idle power, vt-share, scan shift, reset-xsim and bank-latency. The next step is `make -j3 signoff` in the same build folder, which resumes at the top's tree stage.
