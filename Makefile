@@ -224,7 +224,7 @@ $(BUILD)/$(1)/trim.odb: $(BUILD)/$(1)/trim.hash
 	$(call run,$(1),trim) env IN_DB=$(BUILD)/$(1)/route.odb IN_SPEF=$(BUILD)/$(1)/route.spef $$($(1)_env) \
 	  $(openroad) -log $(BUILD)/$(1)/trim.log flow/trim.tcl
 
-$(eval $(call stamp,$(1),balance,$(BUILD)/$(1)/route.odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/top_balance.tcl flow/eco_routing.tcl,$(threads_$(1)) $(BALANCE_ROUNDS)))
+$(eval $(call stamp,$(1),balance,$(BUILD)/$(1)/route.odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/top_balance.tcl flow/eco_routing.tcl flow/route_repair.tcl,$(threads_$(1)) $(BALANCE_ROUNDS)))
 $(BUILD)/$(1)/balance.odb: $(BUILD)/$(1)/balance.hash
 	@rm -f $(BUILD)/$(1)/balance_dropped
 	@for round in $$(shell seq $(BALANCE_ROUNDS)); do \
@@ -357,7 +357,7 @@ ci-place: $(BUILD)/lane/global_place.odb
 
 # own checks
 
-.PHONY: test ci model-test function-test ci-floorplan ci-early check-floorplan-% scan-shift-% \
+.PHONY: test ci model-test function-test ci-floorplan ci-early route-repair-test check-floorplan-% scan-shift-% \
   reset-xsim bank-latency vt-share selftest flat-timing idle-power
 
 test: ci
@@ -383,7 +383,12 @@ ci-early: $(BUILD)/lane/global_place.odb $(BUILD)/hub/synth.v $(BUILD)/top/synth
 	signoff run signoff/bert_hub.toml --early $(BUILD)/hub/synth.v --out $(SIGNOFF_OUT)/early_hub
 	signoff run signoff/bert_top.toml --early $(BUILD)/top/synth.v --out $(SIGNOFF_OUT)/early_top
 
-ci: model-test function-test ci-place ci-floorplan ci-early
+# The balance stage's setup repair on a small routed case, and the repair with
+# buffering seen to stop there (scripts/route_repair_test.sh).
+route-repair-test:
+	env WORK=$(CHECKS)/route_repair bash scripts/route_repair_test.sh
+
+ci: model-test function-test ci-place ci-floorplan ci-early route-repair-test
 
 check-floorplan-%: $(BUILD)/%/place.odb
 	env LEVEL=$* DB=$< UTILIZATION=$(utilization_$*) openroad -no_init -exit scripts/check_floorplan.tcl

@@ -12,6 +12,7 @@
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/reports.tcl
 source $::env(FLOW_DIR)/eco_routing.tcl
+source $::env(FLOW_DIR)/route_repair.tcl
 
 set round $::env(BALANCE_ROUND)
 set last $::env(BALANCE_ROUNDS)
@@ -346,7 +347,17 @@ if {$round == $last} {
 
   if {$partition_repair} {
     set_clock_uncertainty -setup [expr {$setup_uncertainty + $partition_margin}] $partition_clock_pins
-    repair_timing -setup -setup_margin 0 -skip_buffer_removal
+    # The repair sizes and swaps cells and pins only (flow/route_repair.tcl).
+    # A stop all the same drops the rest of the repair: it is printed and
+    # named in balance_dropped, which make prints, and the round goes on with
+    # the moves made before the stop.
+    if {[catch {repair_setup_on_routes 0} reason]} {
+      set message "balance: round $round: the setup repair of the paths into the partitions stopped with '$reason' and is dropped"
+      puts $message
+      set dropped [open $out/balance_dropped a]
+      puts $dropped $message
+      close $dropped
+    }
     lassign [partition_input_slack $partition_inputs] worst_pin worst_slack
     puts [format "balance: round %s: paths into the partitions repaired to %.1f ps with %.0f ps more uncertainty (%s)" \
       $round $worst_slack $partition_margin $worst_pin]
@@ -421,7 +432,7 @@ set markers [route_markers $result.drc.rpt]
 if {$markers > 0} {
   set message "balance: round $round leaves $markers DRC markers, so the routed database passes unchanged"
   puts $message
-  set dropped [open $out/balance_dropped w]
+  set dropped [open $out/balance_dropped a]
   puts $dropped $message
   close $dropped
   pass_through
