@@ -776,6 +776,17 @@ One row per run that reached a stage worth recording. WNS and TNS are setup figu
      - 0
      - 15,771 after synthesis
      - 8,297.6 um2 die
+   * - r26_balance_repair_stop
+     - 0c454e2
+     - route repair case (``tests/cases/``)
+     - routed at 4 threads, then the balance stage's setup repair inside an incremental global route; with buffering it stops with RSZ-0074
+     - -872.4 (from -1270.1, at a 300 ps period)
+     -
+     -
+     -
+     - 0
+     -
+     -
 
 Stage times of the closing runs
 -------------------------------
