@@ -787,6 +787,17 @@ One row per run that reached a stage worth recording. WNS and TNS are setup figu
      - 0
      -
      -
+   * - r26_balance_repair_stop
+     - 0c454e2
+     - top, preview on the partitions' placed abstracts (6 threads)
+     - balance round 1; the last round run on round 1's database repairs 44 cells and goes on to its route (killed out of memory), where the round of e5f7150 stops with RSZ-0074
+     - -217.2 (paths into the partitions, 45 ps more uncertainty)
+     -
+     -
+     -
+     - 0 after detailed route
+     -
+     -
 
 Stage times of the closing runs
 -------------------------------
