@@ -61,7 +61,7 @@ To reach the balance stage sooner, a preview of the top was built from the same 
      - VTSwapSpeed SizeUpMove SwapPinsMove
      - 44 cells resized (33 up, 6 up to a matching footprint, 5 threshold-voltage swaps), worst path into the partitions still -217.2 ps; the round went on to route 2,015 nets with 1,966 neighbours while 15,070 held their wires. That session was killed by the kernel's out-of-memory killer at 04:26 UTC in the first pass of its detailed route (14.9 GB resident, beside the hub's reroute, the preview's round 3 and the lane's sign-off), so the round's route has no result
 
-The preview's own rounds went on in ``make`` (round 3 ended at 04:38 UTC) and could not reach round 5 within this session.
+The preview's own rounds went on in ``make`` (round 3 ended at 04:38 UTC) and could not reach round 5 within this session. The full build and the preview were stopped at 04:43 UTC, at the end of the session's work.
 
 ``.ci/run`` on a clean clone of b5a4d1e with an empty HOME passed (75 min beside the builds above, at nice 10); the route repair test printed the verdicts of the table above.
 
