@@ -238,7 +238,7 @@ $(BUILD)/$(1)/balance.odb: $(BUILD)/$(1)/balance.hash
 	@cp $(BUILD)/$(1)/balance_$(BALANCE_ROUNDS).spef $(BUILD)/$(1)/balance.spef
 	@if [ -f $(BUILD)/$(1)/balance_dropped ]; then echo "WARNING $(1): $$$$(cat $(BUILD)/$(1)/balance_dropped)"; fi
 
-$(eval $(call stamp,$(1),eco,$(BUILD)/$(1)/$(eco_input_$(1)).odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/eco.tcl flow/eco_routing.tcl flow/eco_markers.tcl,$(threads_$(1)) $(final_input_$(1))))
+$(eval $(call stamp,$(1),eco,$(BUILD)/$(1)/$(eco_input_$(1)).odb $(sdc_$(1)) $(views_$(1)) $(back_scripts) flow/eco.tcl flow/eco_routing.tcl flow/eco_markers.tcl flow/route_repair.tcl,$(threads_$(1)) $(final_input_$(1))))
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
 	@echo "== $(1) eco"
 	$(call run,$(1),eco) env IN_DB=$(BUILD)/$(1)/$(eco_input_$(1)).odb IN_SPEF=$(BUILD)/$(1)/$(eco_input_$(1)).spef $$($(1)_env) \

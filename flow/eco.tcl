@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/reports.tcl
 source $::env(FLOW_DIR)/eco_routing.tcl
+source $::env(FLOW_DIR)/route_repair.tcl
 
 file delete -force $out/eco_next_round $out/eco_dropped
 read_db $::env(IN_DB)
@@ -307,14 +308,16 @@ if {$level eq "top"} {
   }
 }
 set_max_transition $slew_limit [current_design]
-# On run r24's routed hub the global router stopped the setup repair in
-# its first pass with GRT-0703 (no segment of the routing reaches a pin),
-# on a path from an input port. Such a stop drops the setup repair alone: it
-# is printed and named in eco_dropped, which make signoff prints at its end,
-# and the hold repair, the whole reroute and the final stage's SLVT swaps
-# follow, so sign-off reads the setup that is left.
+# The setup repair runs on the routed database and so sizes and swaps cells
+# and pins only (flow/route_repair.tcl): a buffering move there builds its
+# tree from the global routes restored from the guides, and a route that
+# misses a pin stops the whole repair (RSZ-0074, GRT-0703). A repair that
+# stops all the same is dropped alone: it is printed and named in
+# eco_dropped, which make signoff prints at its end, and the hold repair, the
+# whole reroute and the final stage's SLVT swaps follow, so sign-off reads the
+# setup that is left.
 if {[lsearch -glob $violations "setup at *"] >= 0} {
-  if {[catch {repair_timing -setup -setup_margin 5 -max_buffer_percent 2} reason]} {
+  if {[catch {repair_setup_on_routes 5} reason]} {
     set message "eco: the setup repair stopped with '$reason' and is dropped, so its endpoints are not repaired"
     puts $message
     set dropped [open $out/eco_dropped a]
