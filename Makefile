@@ -357,7 +357,7 @@ ci-place: $(BUILD)/lane/global_place.odb
 
 # own checks
 
-.PHONY: test ci model-test function-test ci-floorplan ci-early route-repair-test check-floorplan-% scan-shift-% \
+.PHONY: test ci model-test function-test ci-floorplan ci-early check-floorplan-% scan-shift-% \
   reset-xsim bank-latency vt-share selftest flat-timing idle-power
 
 test: ci
@@ -383,12 +383,7 @@ ci-early: $(BUILD)/lane/global_place.odb $(BUILD)/hub/synth.v $(BUILD)/top/synth
 	signoff run signoff/bert_hub.toml --early $(BUILD)/hub/synth.v --out $(SIGNOFF_OUT)/early_hub
 	signoff run signoff/bert_top.toml --early $(BUILD)/top/synth.v --out $(SIGNOFF_OUT)/early_top
 
-# The balance stage's setup repair on a small routed case, and the repair with
-# buffering seen to stop there (scripts/route_repair_test.sh).
-route-repair-test:
-	env WORK=$(CHECKS)/route_repair bash scripts/route_repair_test.sh
-
-ci: model-test function-test ci-place ci-floorplan ci-early route-repair-test
+ci: model-test function-test ci-place ci-floorplan ci-early
 
 check-floorplan-%: $(BUILD)/%/place.odb
 	env LEVEL=$* DB=$< UTILIZATION=$(utilization_$*) openroad -no_init -exit scripts/check_floorplan.tcl

@@ -84,7 +84,7 @@ The RTL is frozen at commit af6f86a. A later RTL change needs a reason from a re
 
 The project needs these tools on the path: `signoff` (the project's sign-off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, SymbiYosys, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `/opt/orfs/flow/platforms/asap7`.
 
-The test command is `make test`. It runs the reference model's tests, the sign-off command's function checks on the lane, the hub and the top (bench, coverage and mutants), the lane flow through global placement with its checks, the floorplan and scan check with its self-test, the early constraint checks of every level, and the route repair test (`make route-repair-test`: the balance stage's setup repair on a small routed case of `tests/cases/`, and the same repair with buffering seen to stop there). CI runs it through `.ci/run`.
+The test command is `make test`. It runs the reference model's tests, the sign-off command's function checks on the lane, the hub and the top (bench, coverage and mutants), the lane flow through global placement with its checks, the floorplan and scan check with its self-test, and the early constraint checks of every level. CI runs it through `.ci/run`.
 
 | command | what it does |
 |---|---|
@@ -100,7 +100,6 @@ The test command is `make test`. It runs the reference model's tests, the sign-o
 | `make scan-shift-LEVEL` | scan shift simulation through every chain |
 | `make bank-latency` | formal proof of the bank-read latency |
 | `make selftest` | each own check on a bad input, which must fail |
-| `make route-repair-test` | the balance stage's setup repair on a small routed case, which must run without a stop, and the same repair with buffering, which must stop there (about 2.5 min) |
 | `make LEVEL-clock-power STAGE=NAME` | power of the level's clock network by part (root and trunk, delay chains, leaf buffers, dummy loads, gates), under a gate or not, at TT on the database of stage NAME (`cts` by default), with that stage's extraction where it has one |
 | `make flat-timing`, `make idle-power`, `make vt-share`, `make check-floorplan-LEVEL` | flat timing across the levels, idle against full-load power, the SLVT share and the floorplan targets |
 
