@@ -69,3 +69,8 @@ Not run
 -------
 
 The top's balance stage has not run with this change on the partitions' final views: no such build of the top reached it within this session, so the preview above is the only run of the changed round on the top. The ECO's setup repair on the top still makes buffering moves; where it stops, the ECO drops it and names it in ``build/top/eco_dropped``, as it did on the hub in runs r24 and r25 (GRT-0703).
+
+Later commits
+-------------
+
+Commit 87aec88 gives the ECO's setup repair the same limit. Commit 3c7ec32 takes the route repair case, its scripts and ``make route-repair-test`` out of the tree and CI; they stand at commit 0c454e2.
