@@ -798,6 +798,39 @@ One row per run that reached a stage worth recording. WNS and TNS are setup figu
      - 0 after detailed route
      -
      -
+   * - r27_closing_head_route_repair
+     - 3c7ec32
+     - lane
+     - sign-off, SIGNOFF PASS, 29 passed, also with ``--release``
+     - +2.1
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 16,492 after synthesis
+     -
+   * - r27_closing_head_route_repair
+     - 3c7ec32
+     - hub
+     - sign-off, SIGNOFF PASS, 29 passed, also with ``--release``; the ECO's setup repair ran to its end
+     - +7.7
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 15,771 after synthesis
+     - 8,297.6 um2 die
+   * - r27_closing_head_route_repair
+     - 3c7ec32
+     - top
+     - whole reroute after the ECO; the balance stage and the ECO dropped no repair
+     - +12.9 (ECO estimate)
+     -
+     -
+     -
+     -
+     - 6,407 after synthesis
+     -
 
 Stage times of the closing runs
 -------------------------------
@@ -861,3 +894,9 @@ Wall time of each level's detailed route and of its whole reroute after the ECO,
      - lane 69 min, hub 224 min
      - lane 82 min, hub 180 min (next session, 21:18 to 00:15)
      - stopped at the hub's ECO at 18:29 (started 14:22), ``make -j3 signoff``, with the bench and mutant runs of 1f9adb8 beside it for its first 25 minutes; resumed twice (19:17 and 21:16), the top started again at 00:40
+   * - r27_closing_head_route_repair
+     - after 1.2
+     - every level; hub and top at 14 threads
+     - lane 136 min, hub 203 min (both r26's, with other runs beside them), top 77 min
+     - lane 134 min (r26's), hub 135 min
+     - resumed r26's build folder at 05:24 with 3c7ec32; hub views at 07:44, the top's balance and ECO done at 09:56; the top's whole reroute was running when the run was last recorded

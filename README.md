@@ -4,7 +4,7 @@ Tatting-BERT is the four-lane DisplayPort 8b/10b compliance and bit-error-rate a
 
 ![top level after routing, release 1.2, run r21](doc/images/top_small.png)
 
-The head of main is not signed off. Release 1.2 (commit 4f1cf5b, run r21) is the last finished, signed-off layout, and it has the faults that section Repairs since release 1.2 lists: gaps in the readout stream after short `m_axis_tready` stalls, two deskew faults, and a `core_reset` budget of 460 ps that the partitions' boundary flops do not have. The head repairs them in the RTL and the constraints. In run r25, one `make -j3 signoff` of the head (commit 6ca947c) from a clean clone into an empty build folder (`runs/r25_closing_head_new_machine.rst`), the lane and the hub read SIGNOFF PASS, 29 passed each. The top has no layout on the head: from a clean checkout of e5f7150 its balance stage stopped in its last round with RSZ-0074, a setup repair that built a buffering tree from incomplete global routes, and the stage's repair now sizes and swaps cells and pins only (commit 0c454e2, `runs/r26_balance_repair_stop.rst`). On a preview of the top on the partitions' placed abstracts the last round with that repair ran through it where the round of e5f7150 stopped with the same error; no build of the top on the partitions' final views has passed the stage, so flat timing, idle power and the other own checks have no result on the head (section The head's layout).
+The head of main is not signed off. Release 1.2 (commit 4f1cf5b, run r21) is the last finished, signed-off layout, and it has the faults that section Repairs since release 1.2 lists: gaps in the readout stream after short `m_axis_tready` stalls, two deskew faults, and a `core_reset` budget of 460 ps that the partitions' boundary flops do not have. The head repairs them in the RTL and the constraints. In run r27 (`runs/r27_closing_head_route_repair.rst`), one `make -j3 signoff` of the head (commit 3c7ec32) in the build folder of run r26, which started empty and was resumed with that commit, the lane and the hub read SIGNOFF PASS, 29 passed each, also with `--release`. The top passed its balance stage and its ECO on the partitions' final views with no repair dropped, and was in its whole reroute when this was written, so the top has no sign-off on the head, and flat timing, idle power and the other own checks have no result on it (section The head's layout).
 
 ## Targets and results of release 1.2
 
@@ -46,15 +46,15 @@ Three faults of release 1.2 against the interface chapter and one port budget ar
 
 ## The head's layout
 
-Run r25 (`runs/r25_closing_head_new_machine.rst`), at the stage each level had reached when this was written:
+Run r27 (`runs/r27_closing_head_route_repair.rst`), at the stage each level had reached when this was written:
 
 | level | stage reached | figures |
 |---|---|---|
-| `bert_lane` | sign-off: SIGNOFF PASS, 29 passed; its record item passed against release 1.2's rows | setup +2.1 ps at SS, IR drop 0.31%, 0 routing markers, 58.7% utilization after routing, mutants 93.3% (95% in control logic), branches 99.0% |
-| `bert_hub` | sign-off: SIGNOFF PASS, 29 passed, against its rows of `runs/signoff.csv` from run r24 | flow report: setup +12.3 ps at SS, hold +4.7 ps at FF, 0 routing markers; the ECO dropped its setup repair after GRT-0703, as in r24, and the final stage deleted the hold buffer it left with no pin on a net. Run r24 signed off the same hub figures (setup +2.6 ps, hold +4.7 ps in sign-off; SIGNOFF PASS also with `--release`) |
-| `bert_top` | balance stage, last round: stopped with RSZ-0074 from a clean checkout of e5f7150; with the repair of 0c454e2 the round ran through its repair on a preview of the top on the partitions' placed abstracts (run r26), not yet on their final views | 6,407 cells after synthesis; no layout |
+| `bert_lane` | sign-off: SIGNOFF PASS, 29 passed, and with `--release`; its record item passed against release 1.2's rows | setup +2.1 ps at SS, hold +9.4 ps at FF, IR drop 0.31%, 0 routing markers, 58.7% utilization after routing, mutants 93.3% (95% in control logic), branches 99.0% |
+| `bert_hub` | sign-off: SIGNOFF PASS, 29 passed, and with `--release`; its record item passed against its rows of `runs/signoff.csv` from run r24 | setup +7.7 ps at SS, hold +9.3 ps at FF, IR drop 0.52%, 0 routing markers, 64.4% utilization after routing, mutants 96.7% (100% in control logic), branches 100%; the ECO's setup repair ran to its end (13 threshold-voltage swaps) |
+| `bert_top` | whole reroute after the ECO, on the partitions' final views | 6,407 cells after synthesis; detailed route 0 violations; balance: partition clock pins within 3.1 ps (226.0 to 229.1 ps) after its last round, whose setup repair of the paths into the partitions ran to its end (one threshold-voltage swap, -5.7 to +15.5 ps with 45 ps more uncertainty); ECO: no repair dropped, setup +12.9 ps at SS and hold +16.2 ps at FF by its estimate |
 
-Not run on the head: the top's layout from its balance stage on, its sign-off, `--release` at any level in r25, flat timing, view-compare, idle power, vt-share, scan shift, reset-xsim and bank-latency. r25's build folder is gone, so the next step is a whole `make -j3 signoff` from an empty build folder: on this machine the hub reaches its views about 5 h 20 min after the start and the top needs about 3 h more.
+Not run on the head: the top's whole reroute to its end, final stage, GDS, views and sign-off, flat timing, view-compare, idle power, vt-share, scan shift, reset-xsim and bank-latency.
 
 ## Release 1.2
 
@@ -105,7 +105,7 @@ The test command is `make test`. It runs the reference model's tests, the sign-o
 
 Each stage writes a database in `build/LEVEL/` and reruns only when the content of its inputs changes. The thread count of every OpenROAD run is pinned for each level in the Makefile (8 for the lane, 14 for the hub and the top), since routes repeat exactly only at a fixed count.
 
-At the tree stage every level builds the tree builder's delay chains again behind their first buffer, of small SLVT stages, to the arrival that the registers below them had, since the chains of BUFx16f under no clock gate drew most of the idle power (`runs/r18_tree_small_delay_chains.rst`). After the top's clock tree, its clock leaf buffers that stand far from their registers move to them, with delay stages that keep their arrival, and M7 is blocked over a 1 um band along the partitions' M6 pins, so that the top reaches every partition pin in its own layer from outside. After detailed routing the lane's delay chains above late port registers are trimmed on the extracted clock (`trim`). The top's partition clock pins are balanced in five sessions that route only the changed nets (`balance`): the first four put delay stages between each leaf buffer and its partition pin, as many as the target arrival at which the pins would spread least needs, and the last resizes those stages on the extraction and repairs setup on the paths into the partitions with 45 ps more uncertainty at their clock pins, since the partitions' timing views read those paths about 35 ps better than flat timing does. That repair swaps threshold voltages, sizes cells and swaps pins, and neither buffers nor clones (`flow/route_repair.tcl`): on a routed database a buffering move builds its tree from the global routes that the incremental router restores from the guides, and a route that misses a load stops the whole repair with RSZ-0074. A repair that stops all the same is dropped and named in `build/top/balance_dropped`. The ECO stage then repairs the routed database: it adds delay stages at a partition's clock pin while its port registers sit more than 5 ps before the 350 ps target, upsizes drivers over the slew limit, puts a buffer beside each partition output at the top whose loads read over 85% of the 320 ps limit, and repairs setup and hold, with 25 ps of hold kept on paths from the inputs. A whole detailed route from the guides follows at every level (`reroute`), so the ECO routes nothing itself, and the final stage, on the routed database and without new wires, gives cells on paths with under 5 ps of setup the SLVT flavour, gives the driver of a net over 97% of the slew limit the same flavour, and deletes a cell that a stopped repair left with no signal pin on a net. A balance round whose route leaves markers is dropped; the stage prints it, the file `build/top/balance_dropped` names it with any dropped repair, and `make signoff` prints that file at its end.
+At the tree stage every level builds the tree builder's delay chains again behind their first buffer, of small SLVT stages, to the arrival that the registers below them had, since the chains of BUFx16f under no clock gate drew most of the idle power (`runs/r18_tree_small_delay_chains.rst`). After the top's clock tree, its clock leaf buffers that stand far from their registers move to them, with delay stages that keep their arrival, and M7 is blocked over a 1 um band along the partitions' M6 pins, so that the top reaches every partition pin in its own layer from outside. After detailed routing the lane's delay chains above late port registers are trimmed on the extracted clock (`trim`). The top's partition clock pins are balanced in five sessions that route only the changed nets (`balance`): the first four put delay stages between each leaf buffer and its partition pin, as many as the target arrival at which the pins would spread least needs, and the last resizes those stages on the extraction and repairs setup on the paths into the partitions with 45 ps more uncertainty at their clock pins, since the partitions' timing views read those paths about 35 ps better than flat timing does. That repair swaps threshold voltages, sizes cells and swaps pins, and neither buffers nor clones (`flow/route_repair.tcl`): on a routed database a buffering move builds its tree from the global routes that the incremental router restores from the guides, and a route that misses a load stops the whole repair with RSZ-0074. A repair that stops all the same is dropped and named in `build/top/balance_dropped`. The ECO stage then repairs the routed database: it adds delay stages at a partition's clock pin while its port registers sit more than 5 ps before the 350 ps target, upsizes drivers over the slew limit, puts a buffer beside each partition output at the top whose loads read over 85% of the 320 ps limit, and repairs setup, by sizing and swapping cells and pins only (`flow/route_repair.tcl`), and hold, with 25 ps of hold kept on paths from the inputs. A setup repair that stops all the same is dropped and named in `build/LEVEL/eco_dropped`. A whole detailed route from the guides follows at every level (`reroute`), so the ECO routes nothing itself, and the final stage, on the routed database and without new wires, gives cells on paths with under 5 ps of setup the SLVT flavour, gives the driver of a net over 97% of the slew limit the same flavour, and deletes a cell that a stopped repair left with no signal pin on a net. A balance round whose route leaves markers is dropped; the stage prints it, the file `build/top/balance_dropped` names it with any dropped repair, and `make signoff` prints that file at its end.
 
 No constraint file sets a transition limit on clock paths alone. The top's design-wide 320 ps limit also covers its clock pins, and the sign-off command's electrical check measures it there, so the project has no clock-slew script of its own.
 
