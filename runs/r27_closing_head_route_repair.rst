@@ -52,4 +52,4 @@ ECO, 57 s. It put a BUFx12f beside three of lane 2's scan outputs whose loads re
 Not run, when this record was last written
 ------------------------------------------
 
-The top's whole reroute was running at 11:00 UTC, at the end of the session's time for work. The top's final stage, GDS, views and sign-off, ``--release`` on the top, and the own checks of ``make signoff`` (flat timing, view-compare, idle power, vt-share, scan shift at every level, reset-xsim and bank-latency) have no result here. The build folder was left in place, and ``make -j3 signoff`` in it resumes from the stages whose inputs are unchanged, which now end at the top's ECO.
+The top's whole reroute was running at 10:55 UTC, past its second pass (violations 5,164 and 749), at the end of the session's time for work. The top's final stage, GDS, views and sign-off, ``--release`` on the top, and the own checks of ``make signoff`` (flat timing, view-compare, idle power, vt-share, scan shift at every level, reset-xsim and bank-latency) have no result here. The build folder was left in place, and ``make -j3 signoff`` in it resumes from the stages whose inputs are unchanged, which now end at the top's ECO.
